@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/lle.toml
+export TMPDIR := /tmp
+
+.PHONY: all test ci bench mutants early reference four-state model signoff clean
+
+all: test
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+reference:
+	$(PYTHON) -m pytest -q model/reference
+	$(PYTHON) model/reference/make_vectors.py --check
+
+four-state:
+	bash scripts/four_state_sim.sh
+
+-include model/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

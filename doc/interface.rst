@@ -1,0 +1,763 @@
+Masherbrum-LLE interface
+========================
+
+This note specifies what is seen at the ports and registers of ``lle_top``, fully enough to verify
+the block from its pins. The plan (``doc/plan.rst``) gives the reasons for the sizes. Where two
+requests can meet on one address or resource, the outcome is stated here, or we say that the order
+is free.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector. Active-low resets end in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 941 ps
+   * - ``core_rst_n``
+     - in
+     - async
+     - core domain reset
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - in
+     -
+     - recovered lane clocks, 999.7 ps nominal
+   * - ``rx_rst_n0`` .. ``rx_rst_n3``
+     - in
+     - async
+     - lane domain resets
+   * - ``rx_data0`` .. ``rx_data3`` [63:0]
+     - in
+     - ``rx_clkN``
+     - lane receive word
+   * - ``rx_valid0`` .. ``rx_valid3``
+     - in
+     - ``rx_clkN``
+     - lane word valid
+   * - ``tx_data0`` .. ``tx_data3`` [63:0]
+     - out
+     - ``core_clk``
+     - lane transmit word
+   * - ``tx_valid``
+     - out
+     - ``core_clk``
+     - transmit word valid, all four lanes
+   * - ``tx_ready``
+     - in
+     - ``core_clk``
+     - PHY takes the transmit word
+   * - ``cap_data`` [255:0]
+     - out
+     - ``core_clk``
+     - received flit word to the capture block
+   * - ``cap_valid``
+     - out
+     - ``core_clk``
+     - capture word valid
+   * - ``cap_last``
+     - out
+     - ``core_clk``
+     - last word of a flit
+   * - ``cap_status`` [7:0]
+     - out
+     - ``core_clk``
+     - flit status, valid with ``cap_last``
+   * - ``cap_ready``
+     - in
+     - ``core_clk``
+     - capture block takes the word
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 5 ns
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring domain reset
+   * - ``ring_in_data`` [31:0]
+     - in
+     - ``ring_clk``
+     - ring word from the previous station
+   * - ``ring_in_valid``
+     - in
+     - ``ring_clk``
+     - ring word valid
+   * - ``ring_out_data`` [31:0]
+     - out
+     - ``ring_clk``
+     - ring word to the next station
+   * - ``ring_out_valid``
+     - out
+     - ``ring_clk``
+     - ring word valid
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     -
+     - bypasses synchronizers and reset synchronizers, 0 in functional mode
+   * - ``scan_in`` [15:0]
+     - in
+     - per chain
+     - scan chain inputs
+   * - ``scan_out`` [15:0]
+     - out
+     - per chain
+     - scan chain outputs, 0 until scan insertion
+
+The block has one parameter, ``REPLAY_FLITS``, the number of replay slots (96, 128 or 160, a
+multiple of 32). It is 128.
+
+Flits and words
+---------------
+
+A flit is 256 bytes carried as eight 256-bit words, word 0 first. Byte ``b`` of a flit is bits
+``[8*(b%32)+7 : 8*(b%32)]`` of word ``b/32``. Bits ``[64N+63 : 64N]`` of a word travel on lane
+``N``, both on ``rx_dataN`` and on ``tx_dataN``. ``cap_data`` carries the whole word in the same
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - bits of word 7
+   * - 0 to 235
+     - TLP area
+     - [95:0] (bytes 224 to 235)
+   * - 236 to 241
+     - DLP
+     - [143:96]
+   * - 242 to 249
+     - CRC
+     - [207:144]
+   * - 250 to 255
+     - FEC
+     - [255:208]
+
+DLP
+~~~
+
+DLP bit ``d`` is bit ``96+d`` of word 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``idle``
+     - 1 for an idle flit: no sequence number, never stored for replay, not counted in order
+   * - 8:1
+     - ``seq``
+     - sequence number of a sequenced flit, 0 in an idle flit
+   * - 9
+     - ``ack_valid``
+     - the ACK field is valid
+   * - 17:10
+     - ``ack_seq``
+     - every flit up to and including this sequence number is received
+   * - 18
+     - ``nak_valid``
+     - the NAK field is valid
+   * - 26:19
+     - ``nak_seq``
+     - the receiver wants this sequence number and all later ones again
+   * - 27
+     - ``credit_valid``
+     - the credit field is valid
+   * - 29:28
+     - ``credit_vc``
+     - virtual channel of the credit return
+   * - 37:30
+     - ``credit_header``
+     - header credits returned
+   * - 47:38
+     - ``credit_data``
+     - data credits returned, in units of 16 bytes
+
+Bits 0 to 8 are the static part of the DLP. Bits 9 to 47 are the dynamic part. Sequence numbers
+are 8 bits and wrap from 255 to 0. All comparisons of sequence numbers are modulo 256.
+
+CRC
+~~~
+
+The CRC is 64 bits with polynomial ``0x42F0E1EBA9EA3693`` (x^64 + x^62 + x^57 + ... + x + 1, the
+ECMA-182 polynomial), not reflected. A 64-bit register starts at all ones. The flit is fed one bit at
+a time, word 0 first and within a word bit 0 first, with bytes 242 to 255 taken as zero. For each
+bit ``m``: ``feedback = crc[63] ^ m``, then ``crc = (crc << 1) ^ (feedback ? POLY : 0)``. After
+2048 bits the register is the CRC, and bit ``k`` of the CRC is bit ``144+k`` of word 7.
+
+FEC
+~~~
+
+The FEC is three interleaved cyclic codes, each with 16 check bits and generator polynomial
+``0x1021`` (x^16 + x^12 + x^5 + 1). Byte ``b`` of the flit belongs to interleave ``(b % 32) % 3``,
+so each word gives 11, 11 and 10 bytes to interleaves 0, 1 and 2. Each interleave has a 16-bit
+register that starts at all ones and takes its bytes in ascending byte order, within a byte bit 0
+first, with bytes 250 to 255 taken as zero and the CRC bytes at their transmitted value, by the same
+rule as the CRC (``feedback = fec[15] ^ m``). Interleave ``i`` is bits ``[208+16i+15 : 208+16i]`` of
+word 7.
+
+The receiver computes both codes over the received flit in the same way. A CRC mismatch is a CRC
+error. A nonzero FEC syndrome (the computed check bits differ from the received ones) is an FEC
+error. FEC is checked, never corrected.
+
+Both codes are linear over GF(2), so a change of the DLP's dynamic part changes the CRC and FEC by
+a fixed linear function of that change. The transmitter uses this to insert current ACK, NAK and
+credit fields into every flit as it leaves (see Transmit).
+
+PRBS
+~~~~
+
+The payload comes from PRBS31, polynomial x^31 + x^28 + 1, in Fibonacci form: state ``s[30:0]``,
+one step makes ``bit = s[30] ^ s[27]`` and ``s = {s[29:0], bit}``, and ``bit`` is the output. The
+generator makes 256 steps per core cycle in the multi-bit-per-clock form of the reference on
+pseudo-noise sequences (section "Series-parallel method for high-speed PN generation"), and output
+bit ``k`` of a PRBS word is the output of step ``k`` of that cycle. The all-zero state is locked out
+as in section "Avoiding the Zero State" of that reference: where all 31 bits are zero at the start
+of a cycle, a 1 is forced into stage 0 (``s = 31'h1``) before the 256 steps. Writing ``PRBS_SEED``
+and then setting ``CONTROL.prbs_load`` loads the state. The state advances only for words that carry
+payload.
+
+Receive
+-------
+
+Lanes and alignment
+~~~~~~~~~~~~~~~~~~~
+
+A lane word is taken at a rising edge of ``rx_clkN`` where ``rx_validN`` is 1 and the lane is out of
+reset. The four lanes come from one transmitter, so they run at one frequency, within 300 ppm of
+1.0 GHz, with up to 16 ns of skew between any two lanes.
+
+The device sends the alignment word ``64'hB4A5_96C3_3C69_5A4B`` on all four lanes in the same word
+slot, at least once after each of its resets and then at any time between flits. It is never part of
+a flit. The block finds it on each lane, holds the early lanes until all four show it, and then
+reads the four lanes in lockstep. An alignment word on all four lanes between flits keeps the lanes
+aligned and is dropped. The block is aligned when ``STATUS.aligned`` is 1.
+
+Realignment
+~~~~~~~~~~~
+
+Because the lanes are read in lockstep, a fault on one lane concerns all four. Each of these causes a
+flush: every lane's read side discards its words one per core cycle until it shows an alignment
+word, the block searches for alignment again, and the flit in progress is marked bad.
+
+- The reset of any lane (``rx_rst_nN`` low).
+- An elastic buffer overflow: a lane's buffer holds 30 words or more, or a lane dropped a word because
+  its buffer was full.
+- An alignment word on some lanes but not on all four in one read.
+- An alignment word on all four lanes inside a flit (marks the flit bad, then the lanes stay aligned).
+
+An elastic buffer cannot underflow, since the read side reads only when every lane holds a word. A
+lane that stops delivering shows as an overflow of the other lanes. A byte parity error read from a
+buffer marks the flit bad and is counted, without a flush.
+
+Flit check
+~~~~~~~~~~
+
+Each flit is checked for CRC and FEC. A flit that passes both is good. A good flit's DLP is used.
+A flit that fails, or that a flush marked bad, is counted, passed to capture with its status, and
+its DLP is ignored.
+
+For a good sequenced flit with sequence number ``s`` and expected number ``e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``s == e``
+     - accepted in order, ``e`` advances, a pending NAK is cleared
+   * - ``s`` in ``e-128`` to ``e-1``
+     - duplicate, counted, ``e`` unchanged
+   * - otherwise
+     - sequence error, counted, NAK for ``e`` scheduled
+   * - bad flit (CRC, FEC or flush)
+     - NAK for ``e`` scheduled
+
+A NAK is sent once, in the next flit that leaves, and not again until a flit is accepted in order.
+The ACK field of every transmitted flit is valid once any flit has been accepted, and carries
+``e-1``.
+
+The DLP of every good flit, sequenced, duplicate or idle, is used: its ACK and NAK act on the replay
+buffer and its credit return adds to the available credits.
+
+Capture link
+~~~~~~~~~~~~
+
+Every flit received while aligned goes to capture, good or not, unless it is dropped. A word moves
+when ``cap_valid`` and ``cap_ready`` are both 1 at a rising edge of ``core_clk``. ``cap_valid`` and
+the word hold until taken. ``cap_last`` marks word 7 and ``cap_status`` is valid with it (0 on the
+other words).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cap_status`` bit
+     - meaning
+   * - 0
+     - CRC error
+   * - 1
+     - FEC error
+   * - 2
+     - sequence error
+   * - 3
+     - duplicate
+   * - 4
+     - bad (flush, misalignment or parity)
+   * - 5
+     - idle flit
+   * - 6
+     - one or more flits were dropped before this one
+   * - 7
+     - accepted in order
+
+The receive side never waits for ``cap_ready``. The capture interface has a 16-word FIFO. A flit is
+admitted at its word 0 only if 8 words of the FIFO are free, and otherwise all eight of its words
+are dropped and counted in ``CAP_DROPS``. An admitted flit is always delivered whole.
+
+At full rate (a word every core cycle), ``cap_ready`` may stay low for up to 8 consecutive cycles,
+with at least 8 cycles high between two such stalls, without loss. A longer stall drops whole flits
+and never a part of one.
+
+With the FIFO empty and ``cap_ready`` high, a flit's last word is on ``cap_data`` exactly 3 core
+cycles after it is in the deskew output register.
+
+Transmit
+--------
+
+Words and handshake
+~~~~~~~~~~~~~~~~~~~
+
+A transmit word moves when ``tx_valid`` and ``tx_ready`` are both 1 at a rising edge of
+``core_clk``. ``tx_valid`` and the word hold until taken. A flit's eight words leave in order, and
+with ``tx_ready`` held high they leave on eight consecutive cycles. ``tx_valid`` is 0 between flits
+when there is nothing to send.
+
+Flits
+~~~~~
+
+The transmitter sends a sequenced flit whenever ``CONTROL.gen_enable`` is 1, a replay slot is free,
+no replay is waiting or in progress, and the flit limit is not reached. Otherwise, if
+``CONTROL.idle_enable`` is 1 and an ACK, NAK or credit return is waiting to go out, it sends an idle
+flit. Sequenced flits get sequence numbers 0, 1, 2 and so on from reset.
+
+TLP packing
+~~~~~~~~~~~
+
+Words 0 to 6 of a sequenced flit hold TLPs. A TLP takes one to seven whole words and never crosses a
+flit. Templates are used in order from ``TEMPLATE_RANGE.first`` to ``TEMPLATE_RANGE.last``, then
+from the first again. A template is 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - template bits
+     - meaning
+   * - 2:0
+     - length ``L`` in words, 1 to 7 (0 is taken as 1)
+   * - 4:3
+     - virtual channel
+   * - 127:5
+     - the rest of the header, sent as written
+
+A TLP's first word holds the template in bits [127:0] and PRBS bits [255:128] in bits [255:128].
+Each further word of the TLP is a whole PRBS word. Words of the TLP area that hold no TLP, and TLP
+bytes 224 to 235 of word 7, are zero.
+
+At each word slot 0 to 6 that is not inside a TLP, the scheduler checks the next template's
+credits: one header credit and ``2L-1`` data credits on its VC. If both are available and the TLP
+fits in the slots left (``slot + L <= 7``), the TLP starts in this slot and its credits are consumed
+in the same cycle. Otherwise the slot is zero, and the same template is tried again in the next slot
+or flit. Templates are never skipped.
+
+Credits
+~~~~~~~
+
+Each VC has an available header credit count (8 bits) and data credit count (12 bits), written by
+the ring (``CREDIT_HEADER_VCn``, ``CREDIT_DATA_VCn``) and read back. A credit return from a good
+received flit adds to the counts, saturating at the maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case in one cycle
+     - outcome
+   * - check and consume
+     - the check sees the count at the start of the cycle, and the count falls in the same cycle
+   * - credit return and consume on one VC
+     - the consume is checked against the old count, and the next count is old minus consume plus
+       return
+   * - ring write and consume on one VC
+     - the ring write wins, and the consume of that cycle is lost from the count
+   * - ring write and credit return on one VC
+     - the ring write wins
+
+The credit log holds, for each sequence number modulo 256, the header and data credits that the
+flit's TLPs consumed on each VC. It is written once per sequenced flit, after its last TLP slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - log bits
+     - field
+   * - 16v+3 : 16v
+     - header credits consumed on VC ``v``
+   * - 16v+15 : 16v+4
+     - data credits consumed on VC ``v``
+
+Replay
+~~~~~~
+
+Every sequenced flit is written into the next free replay slot as it is built, with its dynamic DLP
+fields zero. It stays there until an ACK or NAK acknowledges it. A slot is never freed before the
+flit in it is acknowledged.
+
+As word 7 of any flit leaves (new, idle or replayed), the current ACK, NAK and credit return fields
+are put into the dynamic part of the DLP, and the CRC and FEC are corrected by their linear
+contribution. A replayed flit therefore carries the same TLPs, sequence number and static DLP as the
+first time, and current ACK, NAK and credit fields.
+
+Outstanding flits run from the oldest unacknowledged sequence number ``o`` to the newest sent
+``n``. ACK and NAK numbers in the DLP of a good received flit act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - received
+     - outcome
+   * - ACK ``a`` with ``a`` in ``o-1`` to ``n``
+     - flits up to ``a`` are acknowledged and their slots freed
+   * - ACK outside that window
+     - ignored and counted in ``ACK_IGNORED``
+   * - NAK ``k`` with ``k`` in ``o`` to ``n``
+     - flits before ``k`` are acknowledged, and a replay from ``k`` to ``n`` is started
+   * - NAK ``k == n+1``
+     - flits up to ``n`` are acknowledged, nothing is replayed
+   * - NAK outside ``o`` to ``n+1``
+     - ignored and counted in ``NAK_IGNORED``
+   * - ACK and NAK in one flit
+     - the ACK acts first, then the NAK
+   * - NAK while a new flit is leaving
+     - the replay starts after that flit's last word
+   * - NAK while a replay is in progress
+     - the flit being replayed finishes, then the replay starts again from ``k``
+   * - ACK during a replay
+     - the slots are freed, and the replay still sends every flit from its start number to ``n``;
+       the device discards the duplicates
+
+No new sequenced flit starts from the cycle after the last word of a NAK-carrying flit is in the
+deskew output register (cycle 0) until the replay has sent flit ``n``. If the flit then fails its
+check, new flits are released again in cycle 2. A flit that was held keeps its sequence number and
+goes out after the replay.
+
+With no flit in progress (no word of a new flit has left the scheduler by cycle 0) and ``tx_ready``
+high, the first replayed word is on ``tx_data`` at most 9 core cycles after cycle 0. The planned
+figure is 6.
+
+The replay timer (``REPLAY_TIMEOUT``, in core cycles, 0 for off) counts while flits are outstanding
+and no replay is in progress. It restarts when an ACK or NAK frees a slot and when a replay ends.
+When it reaches the set value, a replay from ``o`` to ``n`` starts and ``REPLAY_TIMEOUTS`` counts.
+This recovers a lost last flit and a lost NAK.
+
+Faults
+~~~~~~
+
+When ``CONTROL.fault_enable`` is 1, the fault unit reads the fault table in order from entry 0 to
+entry ``FAULT_COUNT-1``, one entry ahead of the flit it applies to. An entry applies to the first
+transmission of the sequenced flit whose sequence number it names, and then the next entry is read.
+A replayed flit never takes a fault. Entries must be in transmission order, and an entry whose flit
+has already left waits for that number to come round again, 256 flits later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry bits
+     - field
+   * - 15:0
+     - ``pattern``, the corrupt mask is ``{pattern, pattern}`` on the chosen dword
+   * - 18:16
+     - ``dword``, dword of the word to corrupt
+   * - 21:19
+     - ``word``, word of the flit to corrupt
+   * - 29:22
+     - ``seq``, sequence number the entry applies to
+   * - 31:30
+     - ``action``: 0 corrupt, 1 drop, 2 repeat, 3 none
+
+- Corrupt XORs the mask into the chosen dword as the word leaves, after the DLP fields are put in.
+- Drop sends nothing for the flit. Its slot stays full until it is acknowledged.
+- Repeat sends the flit twice in a row, identical.
+- None consumes the entry and does nothing.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+The ring carries packets of two words on consecutive ``ring_clk`` cycles, a header and a data word,
+with ``ring_in_valid`` 1 on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 15:0
+     - word address
+   * - 19:16
+     - status in a response: 0 done, 1 no such address, 2 core in reset
+   * - 23:20
+     - command: 1 write, 2 read, 9 write response, 10 read response
+   * - 31:24
+     - hop count
+
+A request with a hop count of 0 is taken by this station. A request with any other hop count is
+passed on with the count one lower, and a response is passed on unchanged. Every passed packet
+leaves on ``ring_out`` in the same order, at least one cycle later. A taken request is answered by a
+response from this station, with hop count 0, the request's address, and the read data or the
+written data. The response is put on ``ring_out`` between passed packets, and passed packets behind
+it wait at most two cycles.
+
+The ring master has at most one request outstanding to this station. A request that arrives while
+the core is in reset, or within 16 core cycles after its reset ends, gets a response with status 2
+and is not performed.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word address
+     - contents
+   * - ``0x0000`` to ``0x00FF``
+     - registers
+   * - ``0x1000`` to ``0x13FF``
+     - templates: template ``t`` word ``k`` at ``0x1000 + 4t + k``, bits ``[32k+31:32k]``
+   * - ``0x2000`` to ``0x20FF``
+     - fault table entry ``e`` at ``0x2000 + e``
+   * - ``0x3000`` to ``0x31FF``
+     - credit log: sequence number ``s`` word ``k`` at ``0x3000 + 2s + k``
+   * - other
+     - status 1, nothing written, data 0
+
+Templates and credit log entries are wider than a ring word. A write to an even word address is held
+in a staging register and a write to the odd address after it writes both halves into the macro at
+once. A read returns one half.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``32'h4C4C_4501``
+   * - ``0x01``
+     - ``CONTROL``
+     - RW
+     - [0] ``gen_enable``, [1] ``fault_enable``, [2] ``idle_enable``, [3] ``prbs_load`` (reads 0),
+       [4] ``clear_counters`` (reads 0)
+   * - ``0x02``
+     - ``STATUS``
+     - RO
+     - [0] ``aligned``, [1] replay in progress, [2] replay buffer full, [3] flit limit reached,
+       [7:4] lane in reset, [8] NAK pending, [9] credit return pending
+   * - ``0x03``
+     - ``TEMPLATE_RANGE``
+     - RW
+     - [7:0] ``first``, [15:8] ``last``
+   * - ``0x04``
+     - ``FLIT_LIMIT``
+     - RW
+     - [15:0] sequenced flits to send, 0 for no limit
+   * - ``0x05``
+     - ``PRBS_SEED``
+     - RW
+     - [30:0]
+   * - ``0x06``
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - [15:0] core cycles, 0 for off
+   * - ``0x07``
+     - ``FAULT_COUNT``
+     - RW
+     - [8:0] entries in use, 0 to 256
+   * - ``0x08``
+     - ``CREDIT_RETURN``
+     - RW
+     - [1:0] VC, [9:2] header, [19:10] data; a write sends it once; [31] still pending (RO)
+   * - ``0x09``
+     - ``SEQUENCE``
+     - RO
+     - [7:0] next sequence number, [15:8] oldest outstanding, [23:16] expected receive number
+   * - ``0x10`` to ``0x13``
+     - ``CREDIT_HEADER_VC0`` to ``VC3``
+     - RW
+     - [7:0] available header credits
+   * - ``0x14`` to ``0x17``
+     - ``CREDIT_DATA_VC0`` to ``VC3``
+     - RW
+     - [11:0] available data credits
+
+Counters are 32 bits, read only, wrap, and clear on ``CONTROL.clear_counters`` and on core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - counter
+     - counts
+   * - ``0x20``
+     - ``TX_FLITS``
+     - sequenced flits sent the first time
+   * - ``0x21``
+     - ``TX_IDLE_FLITS``
+     - idle flits sent
+   * - ``0x22``
+     - ``TX_REPLAYED_FLITS``
+     - flits sent by a replay
+   * - ``0x23``
+     - ``REPLAYS``
+     - replays started by a NAK
+   * - ``0x24``
+     - ``REPLAY_TIMEOUTS``
+     - replays started by the timer
+   * - ``0x25``
+     - ``NAK_IGNORED``
+     - NAKs outside the window
+   * - ``0x26``
+     - ``ACK_IGNORED``
+     - ACKs outside the window
+   * - ``0x27``
+     - ``FAULTS_APPLIED``
+     - fault entries applied
+   * - ``0x28``
+     - ``TLPS_SENT``
+     - TLPs started
+   * - ``0x29``
+     - ``TX_NAKS``
+     - NAKs sent
+   * - ``0x30``
+     - ``RX_FLITS``
+     - flits received while aligned
+   * - ``0x31``
+     - ``RX_IN_ORDER``
+     - flits accepted in order
+   * - ``0x32``
+     - ``RX_CRC_ERRORS``
+     - CRC errors
+   * - ``0x33``
+     - ``RX_FEC_ERRORS``
+     - FEC errors
+   * - ``0x34``
+     - ``RX_SEQUENCE_ERRORS``
+     - sequence errors
+   * - ``0x35``
+     - ``RX_DUPLICATES``
+     - duplicates
+   * - ``0x36``
+     - ``RX_BAD``
+     - flits marked bad by a flush, a misalignment or a parity error
+   * - ``0x37``
+     - ``CAP_DROPS``
+     - flits dropped at the capture FIFO
+   * - ``0x38``
+     - ``REALIGNMENTS``
+     - flushes
+   * - ``0x39``
+     - ``OVERFLOWS``
+     - elastic buffer overflows
+   * - ``0x3A``
+     - ``PARITY_ERRORS``
+     - elastic buffer parity errors
+
+Unlisted addresses below ``0x0100`` read 0 with status 0 and ignore writes.
+
+Ring access to the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has one port. The block's own use has priority, and a ring access takes the first cycle
+in which the block does not use that macro. The transmitter reads templates only in word slots 0 to
+6, and the fault unit and the credit log use their macros once per flit, so a ring access waits at
+most 8 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write to a template that the block reads
+     - the read sees the template before or after the write, never a mix of one half; the two halves
+       of one template are separate writes, so a TLP built between them takes one new and one old
+       half. Templates are changed with ``gen_enable`` at 0.
+   * - ring write to a fault entry that the block reads
+     - the fault unit takes the entry before or after the write, the order is free
+   * - ring write to a credit log entry that the block writes
+     - the later write wins, the order is free
+   * - ring read of any macro during traffic
+     - returns the value before or after a write in the same cycle, the order is free
+
+Resets
+------
+
+Each domain has its own reset. A reset input may fall at any time. It is taken into its own domain at
+once and released through a reset synchronizer, so the domain leaves reset on the second rising edge
+of its clock after the input rises. A port's first transfer is then taken on the third rising edge
+after the input rises. Words or packets offered earlier are ignored, and outputs stay idle.
+
+The far half of each crossing is cleared as well. Each other domain sees a synchronized copy of the
+reset, which asserts and releases on its own clock, and ignores the crossing while the copy is
+asserted. The domain in reset holds its half of every crossing for long enough that the far side has
+seen the copy before the pointers or handshake signals are cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone it does
+     - minimum length
+   * - ``core_rst_n``
+     - clears all core logic, counters and registers; lanes stop writing and clear their write
+       pointers; the ring station answers requests with status 2
+     - 32 ``core_clk`` cycles, with ``core_clk``, every ``rx_clkN`` and ``ring_clk`` running
+   * - ``rx_rst_nN``
+     - clears lane ``N`` and its elastic buffer; flushes all four read sides and marks the flit in
+       progress bad; transmit and the ring keep running
+     - 16 ``rx_clkN`` cycles and 16 ``core_clk`` cycles, both clocks running
+   * - ``ring_rst_n``
+     - clears the ring station; the core keeps running and a ring access in progress in the core
+       completes and is discarded
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` and ``core_clk`` running
+
+All resets together at their minimum length, from any state, leave the block idle with sequence
+numbers at 0, and the block realigns when the device sends alignment words.
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` are 0 in functional use. In ``test_mode`` the synchronizers and reset
+synchronizers are bypassed so that scan controls every flop. Scan has 16 chains by clock domain:
+``scan_in[0..10]`` on ``core_clk``, ``scan_in[11..14]`` on ``rx_clk0`` to ``rx_clk3`` and
+``scan_in[15]`` on ``ring_clk``, each ending at ``scan_out`` of the same index.
