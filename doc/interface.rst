@@ -116,8 +116,10 @@ Every port is a scalar or a packed vector. Active-low resets end in ``_n``.
      - per chain
      - scan chain outputs, 0 until scan insertion
 
-The block has one parameter, ``REPLAY_FLITS``, the number of replay slots (96, 128 or 160, a
-multiple of 32). It is 128.
+The block has one parameter, ``REPLAY_FLITS``, the number of replay slots (96 or 128, a multiple
+of 32). It is 128. With 8-bit sequence numbers and a duplicate window of 128, more than 128
+outstanding flits would make old replayed flits look like sequence errors, so 160 slots would need
+wider sequence numbers.
 
 Flits and words
 ---------------
@@ -259,7 +261,14 @@ word, the block searches for alignment again, and the flit in progress is marked
 - An elastic buffer overflow: a lane's buffer holds 30 words or more, or a lane dropped a word because
   its buffer was full.
 - An alignment word on some lanes but not on all four in one read.
-- An alignment word on all four lanes inside a flit (marks the flit bad, then the lanes stay aligned).
+
+An alignment word on all four lanes inside a flit is no flush. It marks the flit in progress bad
+(counted in ``RX_BAD``), and the lanes stay aligned with the next word taken as word 0.
+
+During the search, a lane that holds an alignment word waits for the others for at most 24 core
+cycles. After that every waiting lane drops its alignment word and the search goes on. This lets
+the block recover when the earliest lane is reset and its alignment word was lost, before the other
+lanes overflow.
 
 An elastic buffer cannot underflow, since the read side reads only when every lane holds a word. A
 lane that stops delivering shows as an overflow of the other lanes. A byte parity error read from a
@@ -329,9 +338,12 @@ The receive side never waits for ``cap_ready``. The capture interface has a 16-w
 admitted at its word 0 only if 8 words of the FIFO are free, and otherwise all eight of its words
 are dropped and counted in ``CAP_DROPS``. An admitted flit is always delivered whole.
 
-At full rate (a word every core cycle), ``cap_ready`` may stay low for up to 8 consecutive cycles,
-with at least 8 cycles high between two such stalls, without loss. A longer stall drops whole flits
-and never a part of one.
+Each cycle with ``cap_ready`` low leaves one more word waiting in the FIFO, and each cycle in which
+no word arrives from the receive side takes one waiting word out. No flit is lost while at most 8
+words are waiting. At full rate (a word every core cycle) no word is ever taken out, so the stalls
+together may last 8 cycles. At the lanes' nominal rate about one core cycle in 17 has no arriving
+word, so 8 stall cycles are made up in about 136 cycles. A longer stall drops whole flits and never
+a part of one.
 
 With the FIFO empty and ``cap_ready`` high, a flit's last word is on ``cap_data`` exactly 3 core
 cycles after it is in the deskew output register.
@@ -459,10 +471,11 @@ Outstanding flits run from the oldest unacknowledged sequence number ``o`` to th
      - the slots are freed, and the replay still sends every flit from its start number to ``n``;
        the device discards the duplicates
 
-No new sequenced flit starts from the cycle after the last word of a NAK-carrying flit is in the
-deskew output register (cycle 0) until the replay has sent flit ``n``. If the flit then fails its
-check, new flits are released again in cycle 2. A flit that was held keeps its sequence number and
-goes out after the replay.
+No new flit, sequenced or idle, starts from the cycle after the last word of a NAK-carrying flit is
+in the deskew output register (cycle 0) until the replay has sent flit ``n``. If the flit then fails
+its check, new flits are released again in cycle 2. If it is good but its NAK starts no replay (a NAK
+of ``n+1`` or one outside the window), new flits are released in cycle 3. A flit that was held keeps
+its sequence number and goes out after the replay.
 
 With no flit in progress (no word of a new flit has left the scheduler by cycle 0) and ``tx_ready``
 high, the first replayed word is on ``tx_data`` at most 9 core cycles after cycle 0. The planned
@@ -500,7 +513,9 @@ has already left waits for that number to come round again, 256 flits later.
 
 - Corrupt XORs the mask into the chosen dword as the word leaves, after the DLP fields are put in.
 - Drop sends nothing for the flit. Its slot stays full until it is acknowledged.
-- Repeat sends the flit twice in a row, identical.
+- Repeat sends the flit a second time right after the first, as a replay of that one flit would:
+  the same TLPs, sequence number and static DLP, with the dynamic fields current. A NAK or credit
+  return goes out only once, in the first copy, so the second copy never returns credits twice.
 - None consumes the entry and does nothing.
 
 Register ring
@@ -534,8 +549,11 @@ written data. The response is put on ``ring_out`` between passed packets, and pa
 it wait at most two cycles.
 
 The ring master has at most one request outstanding to this station. A request that arrives while
-the core is in reset, or within 16 core cycles after its reset ends, gets a response with status 2
-and is not performed.
+the ring side's copy of the core reset is asserted gets a response with status 2 and is not
+performed. That copy releases within 4 ``ring_clk`` cycles after ``core_rst_n`` rises, and a request
+that arrives later is performed. A request with hop count 0 and a command other than 1 or 2 (0 and
+3 to 7) is taken and answered with status 1, with nothing done. Commands 8 to 15 are responses and
+are always passed on.
 
 Address map
 ~~~~~~~~~~~
@@ -558,7 +576,7 @@ Address map
 
 Templates and credit log entries are wider than a ring word. A write to an even word address is held
 in a staging register and a write to the odd address after it writes both halves into the macro at
-once. A read returns one half.
+once, with whatever the staging register holds (0 after reset). A read returns one half.
 
 Registers
 ~~~~~~~~~
@@ -622,6 +640,10 @@ Registers
      - [11:0] available data credits
 
 Counters are 32 bits, read only, wrap, and clear on ``CONTROL.clear_counters`` and on core reset.
+A count and a clear in the same cycle leave the counter at 0. A write to ``CREDIT_RETURN`` while a
+return is still pending replaces it. The fault unit starts again from entry 0 when ``fault_enable``
+rises. Templates run from ``first`` upwards modulo 256 to ``last``, so ``first`` above ``last`` wraps
+through 255. The TLP area of an idle flit is zero.
 
 .. list-table::
    :header-rows: 1
