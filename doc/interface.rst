@@ -364,8 +364,9 @@ Flits
 
 The transmitter sends a sequenced flit whenever ``CONTROL.gen_enable`` is 1, a replay slot is free,
 no replay is waiting or in progress, and the flit limit is not reached. Otherwise, if
-``CONTROL.idle_enable`` is 1 and an ACK, NAK or credit return is waiting to go out, it sends an idle
-flit. Sequenced flits get sequence numbers 0, 1, 2 and so on from reset.
+``CONTROL.idle_enable`` is 1, an ACK, NAK or credit return is waiting to go out, and no replay is
+waiting or in progress, it sends an idle flit. A replay ends when its last word leaves the bank
+address register, and the end of a replay never releases a NAK hold that was set after it began. Sequenced flits get sequence numbers 0, 1, 2 and so on from reset.
 
 TLP packing
 ~~~~~~~~~~~
