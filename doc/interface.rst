@@ -345,6 +345,10 @@ together may last 8 cycles. At the lanes' nominal rate about one core cycle in 1
 word, so 8 stall cycles are made up in about 136 cycles. A longer stall drops whole flits and never
 a part of one.
 
+A flit cut short by a flush, or by an alignment word on all four lanes inside it, goes to capture
+as the words received so far and then one zero word with ``cap_last`` and status bit 4, so
+``cap_last`` can mark a word other than word 7 only on a bad flit.
+
 With the FIFO empty and ``cap_ready`` high, a flit's last word is on ``cap_data`` exactly 3 core
 cycles after it is in the deskew output register.
 
@@ -478,7 +482,8 @@ its check, new flits are released again in cycle 2. If it is good but its NAK st
 of ``n+1`` or one outside the window), new flits are released in cycle 3. A flit that was held keeps
 its sequence number and goes out after the replay.
 
-With no flit in progress (no word of a new flit has left the scheduler by cycle 0) and ``tx_ready``
+A new word reaches ``tx_data`` one core cycle after it leaves the scheduler, so a flit is in
+progress at cycle 0 exactly when its word 0 is on ``tx_data`` by cycle 1. With no flit in progress and ``tx_ready``
 high, the first replayed word is on ``tx_data`` at most 9 core cycles after cycle 0. The planned
 figure is 6.
 
@@ -514,7 +519,7 @@ has already left waits for that number to come round again, 256 flits later.
 
 - Corrupt XORs the mask into the chosen dword as the word leaves, after the DLP fields are put in.
 - Drop sends nothing for the flit. Its slot stays full until it is acknowledged.
-- Repeat sends the flit a second time right after the first, as a replay of that one flit would:
+- Repeat sends the flit a second time, two cycles after the first, as a replay of that one flit would:
   the same TLPs, sequence number and static DLP, with the dynamic fields current. A NAK or credit
   return goes out only once, in the first copy, so the second copy never returns credits twice.
 - None consumes the entry and does nothing.
