@@ -102,7 +102,7 @@ module lle_regs (
 
   localparam int         COUNTERS          = 21;
   localparam logic [4:0] READY_CYCLES      = 5'd16;
-  localparam logic [4:0] HOLD_CYCLES       = 5'd16;
+  localparam int         HOLD_CYCLES       = 16;
   localparam logic [3:0] STATUS_DONE       = 4'd0;
   localparam logic [3:0] STATUS_NO_ADDRESS = 4'd1;
 
@@ -117,7 +117,7 @@ module lle_regs (
   logic                request_synced;
   logic                ring_running;
   logic [4:0]          ready_count;
-  logic [4:0]          hold_count;
+  logic [HOLD_CYCLES-1:0] hold_shift;
   logic                handshake_clear;
   logic                start;
   logic                write;
@@ -179,16 +179,17 @@ module lle_regs (
 
   // HANDSHAKE HOLD
   // acknowledge and the response hold for 16 cycles of a core reset, about three ring cycles,
-  // so that the ring station has seen core_ready fall before they are cleared.
+  // so that the ring station has seen core_ready fall before they are cleared. A shift register
+  // of ones, not a counter, so that an unknown power-up state is flushed within the hold.
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      hold_count <= '0;
-    end else if (hold_count != HOLD_CYCLES) begin
-      hold_count <= hold_count + 5'd1;
+      hold_shift <= '0;
+    end else begin
+      hold_shift <= {hold_shift[HOLD_CYCLES-2:0], 1'b1};
     end
   end
 
-  assign handshake_clear = !reset_n && hold_count == HOLD_CYCLES;
+  assign handshake_clear = !reset_n && hold_shift[HOLD_CYCLES-1];
 
   // REQUEST CAPTURE
   assign start = state == IDLE && request_synced && !acknowledge && ring_running && core_ready;
