@@ -43,12 +43,25 @@
   ],
   "bench": {
     "top": "lle_tb",
-    "files": ["tb/lle_tb.sv"],
+    "files": ["tb/lle_tb_pkg.sv", "tb/lle_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rx_full_rate",
+      "+test=nak_replay",
+      "+test=credits",
+      "+test=skew_fast",
+      "+test=skew_slow",
+      "+test=reset_alone",
+      "+test=reset_all",
+      "+test=capture_stall",
+      "+test=faults",
+      "+test=ring_access",
+      "+test=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/reference/lle_reference.py",

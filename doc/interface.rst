@@ -265,10 +265,17 @@ word, the block searches for alignment again, and the flit in progress is marked
 An alignment word on all four lanes inside a flit is no flush. It marks the flit in progress bad
 (counted in ``RX_BAD``), and the lanes stay aligned with the next word taken as word 0.
 
-During the search, a lane that holds an alignment word waits for the others for at most 24 core
-cycles. After that every waiting lane drops its alignment word and the search goes on. This lets
-the block recover when the earliest lane is reset and its alignment word was lost, before the other
-lanes overflow.
+The search has two steps. First every lane discards all its words, alignment words included, until
+each holds 2 words or fewer, so that a lane that restarted empty after its reset is not left behind.
+Then each lane discards words up to an alignment word and holds it. A lane holds its alignment word
+for at most 24 core cycles (less once the spread of the lanes has been measured, the last spread plus
+3) waiting for the others. A hold that times out or overflows starts the search again from the first
+step. When all four lanes hold an alignment word, each drops the rest of its run of alignment words,
+and the lanes start in lockstep on the last word of the run. Recovery after a lane reset at 16 ns of
+skew takes up to about 500 core cycles of the device's traffic.
+
+The device keeps at least four flits between two alignment words, so that two alignment words are
+never closer than twice the largest skew and the lanes cannot lock one slot apart.
 
 An elastic buffer cannot underflow, since the read side reads only when every lane holds a word. A
 lane that stops delivering shows as an overflow of the other lanes. A byte parity error read from a
@@ -448,6 +455,13 @@ are put into the dynamic part of the DLP, and the CRC and FEC are corrected by t
 contribution. A replayed flit therefore carries the same TLPs, sequence number and static DLP as the
 first time, and current ACK, NAK and credit fields.
 
+At full rate the 128 slots last 963.6 ns, and they cover an ACK round trip of 960 ns counted from a
+flit's word 0 leaving the scheduler to the purge of its slot. The block's own part of that loop is
+12 core cycles (11.3 ns): one from the scheduler to ``tx_data``, seven from ``rx_data`` to the
+deskew output register with the lanes in step, and four for the check, the event, the purge and the
+scheduler's view of the freed slot. Full rate therefore holds while the device's ACK-carrying word 7
+arrives at ``rx_data`` at most 948.7 ns after our word 0 left ``tx_data``.
+
 Outstanding flits run from the oldest unacknowledged sequence number ``o`` to the newest sent
 ``n``. ACK and NAK numbers in the DLP of a good received flit act as follows.
 
@@ -478,8 +492,9 @@ Outstanding flits run from the oldest unacknowledged sequence number ``o`` to th
 
 No new flit, sequenced or idle, starts from the cycle after the last word of a NAK-carrying flit is
 in the deskew output register (cycle 0) until the replay has sent flit ``n``. If the flit then fails
-its check, new flits are released again in cycle 2. If it is good but its NAK starts no replay (a NAK
-of ``n+1`` or one outside the window), new flits are released in cycle 3. A flit that was held keeps
+its check, the hold ends after cycle 2, so a false hint delays a new flit by at most two cycles. If
+it is good but its NAK starts no replay (a NAK of ``n+1`` or one outside the window), the hold ends
+after cycle 3. A flit that was held keeps
 its sequence number and goes out after the replay.
 
 A new word reaches ``tx_data`` one core cycle after it leaves the scheduler, so a flit is in
@@ -556,10 +571,10 @@ it wait at most two cycles.
 
 The ring master has at most one request outstanding to this station. A request that arrives while
 the ring side's copy of the core reset is asserted gets a response with status 2 and is not
-performed. That copy releases within 4 ``ring_clk`` cycles after ``core_rst_n`` rises, and a request
-that arrives later is performed. A request with hop count 0 and a command other than 1 or 2 (0 and
-3 to 7) is taken and answered with status 1, with nothing done. Commands 8 to 15 are responses and
-are always passed on.
+performed. That copy releases within 6 ``ring_clk`` cycles after ``core_rst_n`` rises, and a request
+that arrives later is performed. A status 2 response carries the write data of a write and 0 for a
+read. A packet with a command other than 1 or 2 is passed on unchanged, whatever its hop count. A
+request with hop count 0 that arrives while one is still open is dropped.
 
 Address map
 ~~~~~~~~~~~
@@ -649,7 +664,9 @@ Counters are 32 bits, read only, wrap, and clear on ``CONTROL.clear_counters`` a
 A count and a clear in the same cycle leave the counter at 0. A write to ``CREDIT_RETURN`` while a
 return is still pending replaces it. The fault unit starts again from entry 0 when ``fault_enable``
 rises. Templates run from ``first`` upwards modulo 256 to ``last``, so ``first`` above ``last`` wraps
-through 255. The TLP area of an idle flit is zero.
+through 255. Clearing ``gen_enable`` stops TLP starts at once, and the rest of the flit in progress is zero.
+Setting ``gen_enable`` to 1 starts the templates again at ``first``
+and the flit limit count again at 0, and the first sequenced flit follows two cycles later. The TLP area of an idle flit is zero.
 
 .. list-table::
    :header-rows: 1
