@@ -377,10 +377,12 @@ module lle_replay #(
   end
 
   // REPLAY DATA, CYCLE 5
+  // The register loads once more after the last replayed word, so that it holds zero while
+  // replay_valid is 0; the transmit output ORs it with the new word.
   logic data_load;
   logic data_clock;
 
-  assign data_load = (advance && select_valid) || !reset_n;
+  assign data_load = (advance && (select_valid || replay_valid)) || !reset_n;
 
   lle_clock_gate u_data_gate (
     .clock       (clock),

@@ -52,45 +52,72 @@ module lle_rx_flit
 
   // CYCLE 0: WORD COUNT AND CODES
   logic [2:0]  word_count;
+  logic        word_first;       // word_count is 0
+  logic        word_last;        // word_count is 7
+  logic [1:0]  mask_last;        // copies of word_last for the word-7 masks
   logic [63:0] crc_state;
   logic [47:0] fec_state;
   logic        flit_bad;
 
-  logic        take;
-  logic        take_last;
-  logic        terminate;
-  logic        word_bad;
-  logic [63:0] crc_in;
-  logic [47:0] fec_in;
-  logic [63:0] crc_out;
-  logic [47:0] fec_out;
+  logic         take;
+  logic         take_last;
+  logic         terminate;
+  logic         word_bad;
+  logic [255:0] crc_data;
+  logic [255:0] fec_data;
+  logic [63:0]  crc_out;
+  logic [47:0]  fec_out;
 
   assign take = deskew_word_valid && deskew_aligned && !deskew_flush && !deskew_resync;
-  assign take_last = take && (word_count == 3'd7);
-  assign terminate = (deskew_flush || deskew_resync) && (word_count != 3'd0);
-  assign word_bad = ((word_count != 3'd0) && flit_bad) || deskew_parity_error;
+  assign take_last = take && word_last;
+  assign terminate = (deskew_flush || deskew_resync) && !word_first;
+  assign word_bad = (!word_first && flit_bad) || deskew_parity_error;
 
-  assign crc_in = (word_count == 3'd0) ? CRC_INIT : crc_state;
-  assign fec_in = (word_count == 3'd0) ? FEC_INIT : fec_state;
+  // Word 7 is coded with its CRC bytes zero for the CRC and its FEC bytes zero for the FEC.
+  // The masks take registered flags, one copy for each of the two upper lanes.
+  assign crc_data[CRC_LOW-1:0] = deskew_word[CRC_LOW-1:0];
+  assign crc_data[191:CRC_LOW] = deskew_word[191:CRC_LOW] & {(192-CRC_LOW){!mask_last[0]}};
+  assign crc_data[255:192] = deskew_word[255:192] & {64{!mask_last[1]}};
+  assign fec_data[FEC_LOW-1:0] = deskew_word[FEC_LOW-1:0];
+  assign fec_data[255:FEC_LOW] = crc_data[255:FEC_LOW];
 
-  // Word 7 is coded with its CRC bytes zero for the CRC and its FEC bytes zero for the FEC
-  assign crc_out = crc_next(crc_in, (word_count == 3'd7) ? {112'd0, deskew_word[CRC_LOW-1:0]} : deskew_word);
-  assign fec_out = fec_next(fec_in, (word_count == 3'd7) ? {48'd0, deskew_word[FEC_LOW-1:0]} : deskew_word);
+  // The code registers hold the initial value at word 0, so no select sits in front of the trees
+  assign crc_out = crc_next(crc_state, crc_data);
+  assign fec_out = fec_next(fec_state, fec_data);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       word_count <= '0;
-      crc_state <= '0;
-      fec_state <= '0;
+      word_first <= 1'b1;
+      word_last <= 1'b0;
+      crc_state <= CRC_INIT;
+      fec_state <= FEC_INIT;
       flit_bad <= 1'b0;
     end else if (deskew_flush || deskew_resync) begin
       word_count <= '0;
+      word_first <= 1'b1;
+      word_last <= 1'b0;
+      crc_state <= CRC_INIT;
+      fec_state <= FEC_INIT;
       flit_bad <= 1'b0;
     end else if (take) begin
       word_count <= word_count + 3'd1;
-      crc_state <= crc_out;
-      fec_state <= fec_out;
+      word_first <= word_last;
+      word_last <= (word_count == 3'd6);
+      crc_state <= word_last ? CRC_INIT : crc_out;
+      fec_state <= word_last ? FEC_INIT : fec_out;
       flit_bad <= word_bad;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      mask_last <= '0;
+    end else if (deskew_flush || deskew_resync) begin
+      mask_last <= '0;
+    end else if (take) begin
+      mask_last <= {2{word_count == 3'd6}};
     end
   end
 

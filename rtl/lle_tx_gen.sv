@@ -59,6 +59,7 @@ module lle_tx_gen
   // FLIT STATE
   logic       building;        // words 1 to 7 of a flit are still to be built
   logic [2:0] slot;
+  logic       slot_last;       // building word 7
   logic       flit_sequenced;
   logic [7:0] flit_sequence;
   logic [2:0] tlp_remaining;
@@ -95,7 +96,7 @@ module lle_tx_gen
 
   assign queue_on = gen_enable;
   assign fetch_wanted = queue_on && !(head_valid && second_valid && fetched_valid);
-  assign ring_turn = building && (slot == 3'd7);
+  assign ring_turn = slot_last;
   assign ring_take = template_access_request && !template_access_done && (ring_turn || !fetch_wanted);
   assign fetch = fetch_wanted && !ring_take;
 
@@ -245,15 +246,15 @@ module lle_tx_gen
   assign continuing = building && (tlp_remaining != 3'd0);
   assign fits = ({1'b0, slot_now} + {1'b0, length}) <= 4'd7;
 
-  assign tlp_start = active && sequenced_now && (slot_now != 3'd7) && !continuing
+  assign tlp_start = active && sequenced_now && !slot_last && !continuing
                      && head_valid && credit_ok && fits;
   assign pop = tlp_start;
   assign credit_consume = tlp_start;
-  assign prbs_step = active && (slot_now != 3'd7) && (continuing || tlp_start);
+  assign prbs_step = active && !slot_last && (continuing || tlp_start);
 
   assign flit_start = start_sequenced;
   assign flit_start_sequence = next_sequence;
-  assign log_write = active && sequenced_now && (slot_now == 3'd7);
+  assign log_write = active && sequenced_now && slot_last;
   assign log_sequence = sequence_now;
   assign build_active = building;
 
@@ -261,6 +262,7 @@ module lle_tx_gen
     if (!reset_n) begin
       building <= 1'b0;
       slot <= '0;
+      slot_last <= 1'b0;
       flit_sequenced <= 1'b0;
       flit_sequence <= '0;
       tlp_remaining <= '0;
@@ -271,6 +273,7 @@ module lle_tx_gen
       if (active) begin
         building <= (slot_now != 3'd7);
         slot <= slot_now + 3'd1;
+        slot_last <= (slot_now == 3'd6);
         if (tlp_start) begin
           tlp_remaining <= length - 3'd1;
         end else if (continuing) begin
@@ -305,51 +308,92 @@ module lle_tx_gen
 
   // WORD
   // Word 7 takes its CRC and FEC from the codes after word 5 and from word 6, which is in
-  // the output register while word 7 is built.
+  // the output register while word 7 is built. The three sources never meet, so they are
+  // ORed under registered selects where possible.
   logic [63:0]  crc_state;
   logic [47:0]  fec_state;
   logic [8:0]   static_dlp;
   logic [111:0] check;
   logic [255:0] word;
+  logic [255:0] word_last;
+  logic [255:0] word_payload;
+  logic [255:0] word_header;
   logic [127:0] prbs_high;
+  logic         new_last;
 
   assign prbs_high = prbs_word[255:128];
 
-  assign static_dlp = {sequence_now, !sequenced_now};
+  // Word 7 is built only while building, so its static DLP comes from the flit registers
+  assign static_dlp = {flit_sequence, !flit_sequenced};
   assign check = check_bits(crc_state, fec_state, new_word, static_dlp);
 
-  always_comb begin
-    word = '0;
-    if (slot_now == 3'd7) begin
-      word = {check, 39'd0, static_dlp, 96'd0};
-    end else if (continuing) begin
-      word = prbs_word;
-    end else if (tlp_start) begin
-      word = {prbs_high, head};
-    end
-  end
+  assign word_last = {check, 39'd0, static_dlp, 96'd0} & {256{slot_last}};
+  assign word_payload = prbs_word & {256{continuing}};
+  assign word_header = {prbs_high, head} & {256{tlp_start}};
+  assign word = word_last | word_payload | word_header;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       new_valid <= 1'b0;
-      new_word <= '0;
       new_index <= '0;
+      new_last <= 1'b0;
       new_sequenced <= 1'b0;
     end else if (advance) begin
       new_valid <= active;
-      new_word <= word;
       new_index <= slot_now;
+      new_last <= slot_last;
       new_sequenced <= sequenced_now;
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The word register is clock gated so that advance loads one gate instead of 256 selects.
+  // It loads zero after the last word, and the transmit output relies on a zero word while
+  // new_valid is 0.
+  logic word_enable;
+  logic word_clock;
+
+  assign word_enable = (advance && (active || new_valid)) || !reset_n;
+
+  lle_clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (word_enable),
+    .scan_en     (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     if (!reset_n) begin
-      crc_state <= '0;
-      fec_state <= '0;
-    end else if (advance && new_valid && (new_index != 3'd7)) begin
-      crc_state <= crc_next((new_index == 3'd0) ? CRC_INIT : crc_state, new_word);
-      fec_state <= fec_next((new_index == 3'd0) ? FEC_INIT : fec_state, new_word);
+      new_word <= '0;
+    end else begin
+      new_word <= word;
+    end
+  end
+
+  // CODES
+  // The code registers take the initial value after word 7, so no select sits in front of
+  // the trees.
+  logic code_enable;
+  logic code_clock;
+
+  assign code_enable = (advance && new_valid) || !reset_n;
+
+  lle_clock_gate u_code_gate (
+    .clock       (clock),
+    .enable      (code_enable),
+    .scan_en     (scan_en),
+    .gated_clock (code_clock)
+  );
+
+  always_ff @(posedge code_clock) begin
+    if (!reset_n) begin
+      crc_state <= CRC_INIT;
+      fec_state <= FEC_INIT;
+    end else if (new_last) begin
+      crc_state <= CRC_INIT;
+      fec_state <= FEC_INIT;
+    end else begin
+      crc_state <= crc_next(crc_state, new_word);
+      fec_state <= fec_next(fec_state, new_word);
     end
   end
 

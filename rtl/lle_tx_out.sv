@@ -54,7 +54,8 @@ module lle_tx_out
 );
 
   // INPUT SELECT
-  // The generator and the replay never offer a word in the same cycle.
+  // The generator and the replay never offer a word in the same cycle, and each holds a zero
+  // word while its valid is 0, so the words are ORed without a select.
   logic         in_valid;
   logic [255:0] in_word;
   logic [2:0]   in_index;
@@ -64,7 +65,7 @@ module lle_tx_out
   assign in_new = new_valid;
   assign in_drop = new_valid && new_sequenced && fault_drop;
   assign in_valid = (new_valid && !in_drop) || replay_valid;
-  assign in_word = new_valid ? new_word : replay_word;
+  assign in_word = new_word | replay_word;
   assign in_index = new_valid ? new_index : replay_index;
 
   logic accept;
@@ -151,17 +152,32 @@ module lle_tx_out
   end
 
   // WORD ASSEMBLY
+  // Word 7 is known one word ahead: both sources send words 6 and 7 on consecutive moves.
+  // The flag has one copy for each lane that takes inserted bits.
+  logic [3:1]   last_lane;
+  logic         next_last;
   logic [255:0] inserted;
   logic [255:0] corrupt_mask;
   logic [255:0] out_word;
   logic         corrupt_here;
 
+  assign next_last = (new_valid && (new_index == 3'd6)) || (replay_valid && (replay_index == 3'd6));
+
+  (* keep *)
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      last_lane <= '0;
+    end else if (advance) begin
+      last_lane <= {3{next_last}};
+    end
+  end
+
   always_comb begin
     inserted = '0;
-    if (in_index == 3'd7) begin
-      inserted[DYNAMIC_LOW +: DYNAMIC_WIDTH] = fields;
-      inserted[255:CRC_LOW] = delta;
-    end
+    inserted[127:DYNAMIC_LOW] = fields[127-DYNAMIC_LOW:0] & {(128-DYNAMIC_LOW){last_lane[1]}};
+    inserted[CRC_LOW-1:128] = fields[DYNAMIC_WIDTH-1:128-DYNAMIC_LOW] & {(CRC_LOW-128){last_lane[2]}};
+    inserted[191:CRC_LOW] = delta[191-CRC_LOW:0] & {(192-CRC_LOW){last_lane[2]}};
+    inserted[255:192] = delta[111:192-CRC_LOW] & {64{last_lane[3]}};
   end
 
   assign corrupt_here = in_new && new_sequenced && fault_corrupt && (new_index == fault_word);
@@ -176,13 +192,13 @@ module lle_tx_out
 
   // SKID AND PORT REGISTERS
   // tx_ready loads registers only. The upstream stages move with advance, a register, so
-  // the word already in flight when tx_ready falls lands in the skid register.
+  // the word already in flight when tx_ready falls lands in the skid register. The data
+  // registers take their selects from one copy of tx_valid and skid_valid for each lane.
   logic [255:0] out_data;
   logic [255:0] skid_data;
   logic         skid_valid;
-  logic         out_free;
-
-  assign out_free = !tx_valid || tx_ready;
+  logic [3:0]   valid_lane;
+  logic [3:0]   skid_lane;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -190,12 +206,12 @@ module lle_tx_out
       skid_valid <= 1'b0;
       advance <= 1'b0;
     end else if (skid_valid) begin
-      if (out_free) begin
+      if (!tx_valid || tx_ready) begin
         tx_valid <= 1'b1;
         skid_valid <= 1'b0;
         advance <= 1'b1;
       end
-    end else if (out_free) begin
+    end else if (!tx_valid || tx_ready) begin
       tx_valid <= accept;
       advance <= 1'b1;
     end else if (accept) begin
@@ -206,23 +222,46 @@ module lle_tx_out
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      out_data <= '0;
-    end else if (skid_valid) begin
-      if (out_free) begin
-        out_data <= skid_data;
-      end
-    end else if (out_free && accept) begin
-      out_data <= out_word;
-    end
-  end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic out_free;
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      skid_data <= '0;
-    end else if (!skid_valid && !out_free && accept) begin
-      skid_data <= out_word;
+    assign out_free = !valid_lane[lane] || tx_ready;
+
+    (* keep *)
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        valid_lane[lane] <= 1'b0;
+        skid_lane[lane] <= 1'b0;
+      end else if (skid_lane[lane]) begin
+        if (out_free) begin
+          valid_lane[lane] <= 1'b1;
+          skid_lane[lane] <= 1'b0;
+        end
+      end else if (out_free) begin
+        valid_lane[lane] <= accept;
+      end else if (accept) begin
+        skid_lane[lane] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        out_data[64*lane +: 64] <= '0;
+      end else if (skid_lane[lane]) begin
+        if (out_free) begin
+          out_data[64*lane +: 64] <= skid_data[64*lane +: 64];
+        end
+      end else if (out_free && accept) begin
+        out_data[64*lane +: 64] <= out_word[64*lane +: 64];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        skid_data[64*lane +: 64] <= '0;
+      end else if (!skid_lane[lane] && !out_free && accept) begin
+        skid_data[64*lane +: 64] <= out_word[64*lane +: 64];
+      end
     end
   end
 
