@@ -23,6 +23,8 @@ module lle_tb;
   wire [31:0] ring_out_data;
   wire ring_out_valid;
   wire [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   lle_top dut (
     .core_clk(core_clk),
@@ -60,8 +62,8 @@ module lle_tb;
     .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
     .ring_out_valid(ring_out_valid),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -2896,9 +2898,126 @@ module lle_tb;
     expect_credits(1, 105, 107, "plain return");
     expect_credits(2, 255, 4095, "saturating return");
     expect_credits(3, 255, 4095, "return at the maximum");
+
+    // saturation of both counts on every VC
+    for (int vc = 0; vc < 4; vc++)
+      set_credit(vc, 250, 4000);
+    for (int vc = 0; vc < 4; vc++)
+      credit_pulse(vc, 10, 200);
+    for (int vc = 0; vc < 4; vc++)
+      expect_credits(vc, 255, 4095, "saturating return on every VC");
+
+    // a saturating return in a consume cycle, on every VC
+    for (int vc = 0; vc < 4; vc++)
+      saturate_in_consume(vc);
+
+    // credit returns of ours with a new VC each time, written while flits leave back to back
+    load_templates(2);
+    for (int vc = 0; vc < 4; vc++)
+      set_credit(vc, 255, 4095);
+    set_control(CTL_GEN);
+    wait_core(40);
+    for (int i = 0; i < 40; i++) begin
+      logic [19:0] value;
+      value = {10'(random64()), 8'(random64()), 2'(i % 4)};
+      return_expected.push_back(value);
+      ring_write(REG_CREDIT_RETURN, {12'h0, value});
+      wait_ring(random_range(0, 3));
+    end
+    wait_core(40);
+    if (return_expected.size() != 0)
+      fail($sformatf("%0d of 40 credit returns written to CREDIT_RETURN never went out", return_expected.size()));
+    set_control(32'h0);
+    wait_tx_quiet(40, 2000.0);
     quiesce();
     check_receive_counters(0, 0, 0);
     check_ack_fields();
+  endtask
+
+  // device flit f with a credit return, once it is on the capture link
+  task automatic credit_return_flit(input int vc, input int header, input int data, output int f);
+    dev_request_t request;
+    request = request_of(REQ_IDLE);
+    request.credit_set = 1'b1;
+    request.credit_valid = 1'b1;
+    request.credit_vc = 2'(vc);
+    request.credit_header = 8'(header);
+    request.credit_data = 10'(data);
+    f = dev_count + manual_queue.size();
+    manual_queue.push_back(request);
+    wait_device_flit_captured(f, 1000.0);
+  endtask
+
+  // TLPs on one VC whose word is on tx_data in cycles from..to
+  function automatic int tlps_between(input int vc, input longint from, input longint to);
+    int total;
+    total = 0;
+    for (int t = 0; t < tlp_cycle.size(); t++)
+      if (tlp_vc[t] == vc && tlp_cycle[t] >= from && tlp_cycle[t] <= to)
+        total++;
+    return total;
+  endfunction
+
+  // One template of one word on the VC, so that every word slot 0 to 6 consumes there while credits last.
+  // A TLP released by a return of one header credit to a blocked VC gives the offset from the
+  // return flit's cap_last to the first TLP on tx_data that the return can pay for (least of three).
+  // A return of 255 and 1023 then saturates both counts, also in a consume cycle. After it exactly 255
+  // TLPs go out before the VC blocks, and the data count is 4095 less their 255 data credits.
+  task automatic saturate_in_consume(input int vc);
+    int f;
+    longint capture;
+    longint offset;
+    longint first;
+    int counted;
+    bit coincident;
+    set_control(32'h0);
+    wait_tx_quiet(40, 2000.0);
+    write_template(0, make_template(1, vc));
+    ring_write(REG_TEMPLATE_RANGE, 32'h0);
+    template_first = 0;
+    template_last = 0;
+    template_next = 0;
+    set_credit(vc, 0, 4095);
+    set_control(CTL_GEN);
+    wait_core(40);
+    offset = 1000;
+    for (int i = 0; i < 3; i++) begin
+      wait_core(random_range(0, 7));
+      credit_return_flit(vc, 1, 0, f);
+      capture = capture_cycle_of(f);
+      wait_core(60);
+      first = -1;
+      for (int t = 0; t < tlp_cycle.size() && first < 0; t++)
+        if (tlp_vc[t] == vc && tlp_cycle[t] > capture - 30)
+          first = tlp_cycle[t];
+      if (first < 0 || tlps_between(vc, capture - 30, capture + 60) != 1)
+        fail($sformatf("a return of one header credit to VC%0d, blocked at 0, released %0d TLPs", vc,
+                       tlps_between(vc, capture - 30, capture + 60)));
+      if (first - capture < offset)
+        offset = first - capture;
+    end
+    note($sformatf("VC%0d: return flit's cap_last to the TLP it pays for: %0d cycles", vc, offset));
+    coincident = 1'b0;
+    for (int i = 0; i < 8 && !coincident; i++) begin
+      credit_model_set(vc, 255, 4095);
+      ring_write(REG_CREDIT_HEADER + 16'(vc), 32'd255);
+      ring_write(REG_CREDIT_DATA + 16'(vc), 32'd4095);
+      wait_core(random_range(10, 40));
+      credit_return_flit(vc, 255, 1023, f);
+      capture = capture_cycle_of(f);
+      wait_core(500);
+      counted = tlps_between(vc, capture + offset, cycle);
+      coincident = tlps_between(vc, capture + offset - 1, capture + offset - 1) == 1;
+      note($sformatf("VC%0d: saturating return%s, then %0d TLPs", vc,
+                     coincident ? string'(" in a consume cycle") : string'(""), counted));
+      if (counted != 255)
+        fail($sformatf("VC%0d sent %0d TLPs after a return that saturated its header count, not 255", vc, counted));
+      expect_credits(vc, 0, 4095 - 255, "after the TLPs paid by a saturating return");
+    end
+    if (!coincident)
+      fail($sformatf("no saturating return to VC%0d fell on a consume cycle in eight tries", vc));
+    set_control(32'h0);
+    wait_tx_quiet(40, 2000.0);
   endtask
 
   // TEST: CAPTURE STALLS
@@ -3068,6 +3187,7 @@ module lle_tb;
 
   task automatic test_faults();
     logic [31:0] entries [7];
+    int base;
     bring_up();
     setup_transmit(0, 200, 3000);
     dev_return_credits = 1'b1;
@@ -3122,10 +3242,27 @@ module lle_tb;
     wait_accepted(75, 6000.0, "recovery of a lost NAK");
     if (dev_corrupt_next_nak)
       fail("the device sent no NAK for the corrupted flit 60");
+
+    // corrupt faults with a full pattern on each dword in turn, so that a mask bit that lands
+    // outside the dword and word of its entry leaves a flit that no planned mask explains
+    set_control(32'h0);
+    wait_tx_quiet(40, 2000.0);
+    wait_accepted(our_seq_high + 1, 2000.0, "flits before the second fault table");
+    base = rx_expected;
+    for (int d = 0; d < 8; d++) begin
+      ring_write(16'h2000 + 16'(d), fault_entry(0, (base + 3 + 4 * d) % 256, (d + 3) % 7, d, 16'hFFFF));
+      plan_corrupt_abs.push_back(base + 3 + 4 * d);
+      plan_corrupt_mask.push_back(fault_mask((d + 3) % 7, d, 16'hFFFF));
+    end
+    ring_write(REG_FAULT_COUNT, 32'd8);
+    set_control(CTL_GEN | CTL_FAULT);
+    wait_accepted(base + 40, 6000.0, "flits with a corrupt fault on each dword");
+    if (plan_corrupt_abs.size() != 0)
+      fail($sformatf("%0d planned corrupt faults not seen", plan_corrupt_abs.size()));
     quiesce();
     check_receive_counters(0, 0, 0);
     check_transmit_counters(2, 0, 0, 2, 1);
-    ring_expect_range(CNT_FAULTS_APPLIED, 6, 7, "FAULTS_APPLIED");
+    ring_expect_range(CNT_FAULTS_APPLIED, 14, 15, "FAULTS_APPLIED");
     check_ack_fields();
   endtask
 
@@ -3752,6 +3889,29 @@ module lle_tb;
     check_receive_counters(0, 1, 0);
     check_transmit_counters(0, 0, 0, 0, 0);
     check_ack_fields();
+
+    // TEST MODE
+    // Synchronizers and reset synchronizers bypassed with scan_en at 0 and all clocks running.
+    // In zero-delay simulation every crossing still works, so traffic and the ring must too.
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    all_resets_minimum();
+    setup_transmit(0, 200, 3000);
+    dev_return_credits = 1'b1;
+    tx_ready_mode = 0;
+    set_control(CTL_GEN);
+    device_go(4);
+    wait_captured(30, 3000.0, "traffic in test_mode");
+    wait_accepted(30, 3000.0, "our flits in test_mode");
+    ring_expect(REG_ID, ID_VALUE, "ID in test_mode");
+    ring_write(REG_REPLAY_TIMEOUT, 32'h0000_5A5A);
+    ring_expect(REG_REPLAY_TIMEOUT, 32'h0000_5A5A, "REPLAY_TIMEOUT written in test_mode");
+    ring_write(REG_REPLAY_TIMEOUT, 32'd0);
+    quiesce();
+    check_receive_counters(0, 1, 0);
+    check_transmit_counters(0, 0, 0, 0, 0);
+    check_ack_fields();
+    test_mode = 1'b0;
   endtask
 
   // TEST: RING ACCESS
