@@ -3,9 +3,15 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lle.toml
 export TMPDIR := /tmp
 
-.PHONY: all test ci bench mutants early reference four-state model signoff clean
+.PHONY: all test ci bench mutants reference four-state clean
 
 all: test
+
+test: ci
+
+# CI
+ci:
+	bash scripts/ci.sh
 
 # FUNCTION
 bench:

@@ -199,19 +199,27 @@ becomes the goal on ``die_area_um2``.
      - first synthesis
    * - cell area (um2)
      - 6,300
-     -
+     - 8,992 (7,819 before the scan flop swap)
    * - macro area (um2)
      - 14,511
      - 14,511
    * - core area at 52% (um2)
      - 40,000
-     -
+     - 45,525 (51.6%)
    * - core height x width (um)
      - 244.9 x 163.3
-     -
+     - 261.9 x 173.8
    * - die (um)
      - 165 x 248
-     -
+     - 176.0 x 264.1
+
+The first synthesis of the full design at 128 replay slots gave 53,517 instances, 20 of them
+macros, with 3,193 buffers and ties among them, so about 50,300 logic cells, against the planned
+50,000 instances and 20 SRAMs. Of the accepted replay depths only 96 and 128 suit 8-bit sequence
+numbers (see Replay depth), and 96 would save only the bank muxes and two macros, so
+``REPLAY_FLITS`` stays 128. The scan flop swap (9,829 flops to SDFH) adds about 1,170 um2 of cell
+area, so the outline is sized on the swapped netlist. These figures come from the placement run of
+commit 1291417, recorded in ``runs/trial_placement``.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
