@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lle.toml
 export TMPDIR := /tmp
 
-.PHONY: all test ci bench mutants reference four-state clean
+.PHONY: all test ci bench mutants reference four-state formal clean
 
 all: test
 
@@ -26,6 +26,9 @@ reference:
 
 four-state:
 	bash scripts/four_state_sim.sh
+
+formal:
+	bash formal/run_elastic_buffer_gray.sh $(CURDIR)/build/formal/elastic_buffer_gray
 
 -include model/model.mk
 -include flow/flow.mk

@@ -36,7 +36,8 @@ written into ``doc/interface.rst``. Bench runs are named by their ``+test=`` arg
        sides, restarts the alignment search and marks the flit in progress bad. The read side
        never stalls.
      - ``reset_alone`` (each lane reset at 16 ns skew, as earliest and as latest lane),
-       ``skew_fast``, ``skew_slow``. An injected overflow has no run yet.
+       ``skew_fast``, ``skew_slow``. ``skew_slow`` also stops one lane while the others deliver,
+       which overflows their buffers, and checks the recovery.
    * - R3
      - With the two-entry skid buffer full, ``cap_ready`` low for four cycles delayed the NAK
        decode to cycle 5 and the replay to cycle 10. A stall of about 18 cycles overflowed the

@@ -25,3 +25,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - not routed
      - not run
      - 23,961 (53%)
+   * - ``trial_global_route``
+     - 1291417
+     - global route (5_1)
+     - -31.2 (core_clk, clock gating)
+     - -400.7 (endpoints)
+     - not read
+     - 0
+     - not run
+     - not read

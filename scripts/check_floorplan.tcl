@@ -1,4 +1,3 @@
-
 set results $::env(RESULTS)
 set config [file join [file dirname [info script]] .. flow config.mk]
 set failures 0

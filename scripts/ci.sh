@@ -29,6 +29,7 @@ mkdir -p build/ci
 # FUNCTION
 step reference make reference
 step four_state make four-state
+step formal make formal
 step function signoff run signoff/lle.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # FLOW THROUGH GLOBAL PLACEMENT
