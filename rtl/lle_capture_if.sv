@@ -121,8 +121,11 @@ module lle_capture_if (
   end
 
   // FIFO ENTRIES
+  // The entry at the write pointer takes every accepted word, also one that bypasses to the
+  // output, because cap_ready must stay out of the clock-gate enables. The pointer moves only on
+  // a push, and an accepted word always finds its entry free, so a bypassed word is overwritten.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_write[i] = push && (write_pointer == 4'(i));
+    assign entry_write[i] = accept && (write_pointer == 4'(i));
 
     lle_clock_gate u_gate (
       .clock       (clock),
