@@ -33,11 +33,11 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_32x46}
 }
 
 # MODE
-# Synchronizers and reset synchronizers are not bypassed.
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift holds test_mode at 1, which bypasses the synchronizers and reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
 
-# The clock gates stay timed: an ICG whose SE is held at 1 passes no rising edge in OpenSTA.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift holds scan_en at 1: every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set clock_ports [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}]
@@ -94,7 +94,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # RESETS
 set reset_ports [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 ring_rst_n}]
 
-# Reset inputs are asynchronous and are released by a reset synchronizer in each domain, so only their delay is bounded.
+# Reset inputs are asynchronous, so only their delay is bounded. With the reset synchronizers bypassed they reach the registers directly.
 set_max_delay 800 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
@@ -112,25 +112,23 @@ proc crossing_registers {clock pattern} {
 
 # LANE CROSSINGS
 # Each lane's elastic buffer crosses by synchronizer only: two Gray pointer buses and two reset
-# copies, found by clock and by the synchronizer instance names.
+# copies. In shift the synchronizers are bypassed, so each Gray pointer also reaches the far
+# side's binary pointer copy within the cycle, and the reset copies start at the reset ports,
+# which are bounded above.
 foreach lane {0 1 2 3} {
   set lane_clock rx_clk$lane
+  set into_core [concat [crossing_registers core_clk "u_eb$lane.u_*_sync.*"] \
+    [crossing_registers core_clk "u_eb$lane.write_binary_at_read*"]]
+  set into_lane [concat [crossing_registers $lane_clock "u_eb$lane.u_*_sync.*"] \
+    [crossing_registers $lane_clock "u_eb$lane.read_binary_at_write*"]]
 
-  # Gray write pointer into core_clk. One bit changes per write, and the bound keeps the bits' skew small.
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks $lane_clock] -to [crossing_registers core_clk "u_eb$lane.u_*_sync.*"]
-  set_false_path -hold -from [get_clocks $lane_clock] -to [crossing_registers core_clk "u_eb$lane.u_*_sync.*"]
+  # Gray write pointer into core_clk, by the synchronizer or its bypass. The bound keeps the bits' skew small.
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks $lane_clock] -to $into_core
+  set_false_path -hold -from [get_clocks $lane_clock] -to $into_core
 
-  # Gray read pointer into the lane clock. One bit changes per read, and the bound keeps the bits' skew small.
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [crossing_registers $lane_clock "u_eb$lane.u_*_sync.*"]
-  set_false_path -hold -from [get_clocks core_clk] -to [crossing_registers $lane_clock "u_eb$lane.u_*_sync.*"]
-
-  # Lane reset copy into core_clk, a level through a synchronizer, bounded to arrive within a cycle.
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks $lane_clock] -to [crossing_registers core_clk "u_eb$lane.u_*_reset.*"]
-  set_false_path -hold -from [get_clocks $lane_clock] -to [crossing_registers core_clk "u_eb$lane.u_*_reset.*"]
-
-  # Core reset copy into the lane clock, a level through a synchronizer, bounded to arrive within a cycle.
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [crossing_registers $lane_clock "u_eb$lane.u_*_reset.*"]
-  set_false_path -hold -from [get_clocks core_clk] -to [crossing_registers $lane_clock "u_eb$lane.u_*_reset.*"]
+  # Gray read pointer into the lane clock, by the synchronizer or its bypass. The bound keeps the bits' skew small.
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $into_lane
+  set_false_path -hold -from [get_clocks core_clk] -to $into_lane
 }
 
 # RING CROSSINGS

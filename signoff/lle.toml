@@ -7,6 +7,15 @@ synth = "build/flow/results/asap7/lle/base/1_synth.v"
 odb = "build/flow/results/asap7/lle/base/6_final.odb"
 gds = "build/flow/results/asap7/lle/base/6_final.gds"
 
+# SCAN
+# The chains are stitched after global placement: scan_in reaches the SI pins and scan_out is
+# driven by the last flop of each chain, where the RTL ties it low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
 # MODES
 [[mode]]
 name = "func"
@@ -32,3 +41,23 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lle_pkg"
+reason = "The package holds the constant functions that build the CRC, FEC and PRBS matrices of its localparams, which run only at elaboration, and XOR trees without a branch that every flit word runs through the modules that call them. Coverage counts the constant functions' lines although they are never simulated."
+
+[[coverage.exclude]]
+module = "lle_capture_if"
+text = ["status[6] = at_word0 ? drop_pending : dropped_before;"]
+reason = "A last word at word 0 would end a flit with no word before it. The receive side ends a flit cut short only after at least one word, and a whole flit ends at word 7."
+
+[[coverage.exclude]]
+module = "lle_ring_station"
+text = ["end else if (!acknowledge_synced) begin"]
+reason = "The acknowledge is always low in WAIT_CORE. A new request reaches WAIT_CORE at least six ring cycles after the last one left BUSY, because the master waits for the two-word response and sends two words, while the acknowledge falls within about three ring cycles of the request falling, also in a core or ring reset."
+
+[[coverage.exclude]]
+module = "lle_deskew"
+text = ["hold_limit <= (hold_age + HOLD_MARGIN > HOLD_LIMIT) ? HOLD_LIMIT : hold_age + HOLD_MARGIN;"]
+reason = "A hold ends in a match after about the lane skew in core cycles, 17 at the specified 16 ns in the skew runs. The clamp to 24 acts from a hold of 22 cycles, which needs more than about 20 ns of skew."

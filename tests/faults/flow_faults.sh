@@ -17,6 +17,7 @@ faults=(
   "macro_orientation flow-ci FAIL macro_placement"
   "macro_supply flow-ci FAIL floorplan/check_power_grid_VDD"
   "buffer_supply flow-ci FAIL func/global_connect"
+  "scan_chain_clock flow-ci FAIL chain_11"
 )
 
 passed=0
