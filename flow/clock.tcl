@@ -1,5 +1,148 @@
 source $::env(LLE_FLOW)/setup.tcl
 
+# TREE QUERIES
+# Arrivals are the slow corner's, at the pins of the built tree with placement parasitics.
+proc pin_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Buffer outputs of the tree below a clock's source net, not behind a clock gate.
+proc tree_drivers {net_name} {
+  set drivers {}
+  set nets [list [[lle_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set instance [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$instance getMaster] getName]]} continue
+      foreach output [$instance getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend drivers $output
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $drivers
+}
+
+# A leaf net drives the clock pin of at least one flop.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [lle_microns $x] [lle_microns $y]]
+}
+
+# MACRO CLOCK PINS
+# Each macro clock pin goes on the earliest leaf net of the register tree whose driver stands
+# within 40 um of the pin, else on the nearest one. A first pass that aimed each pin 40 ps
+# ahead of the registers on upper nets of the tree put pins up to 860 ps late, since a long
+# branch there is slow; the clock script reports the offsets reached.
+set macro_reach 40.0
+estimate_parasitics -placement
+
+set means {}
+foreach entry $::lle_macro_clock_pins {
+  lassign $entry instance_name pin_name net_name clock
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_register_arrival $clock]
+  }
+}
+
+set choices {}
+foreach entry $::lle_macro_clock_pins {
+  lassign $entry instance_name pin_name net_name clock
+  set iterm [[lle_instance $instance_name] findITerm $pin_name]
+  lassign [iterm_location $iterm] pin_x pin_y
+
+  set source_port [get_full_name [get_property [get_clocks $clock] sources]]
+  set source_net [[[lle_block] findBTerm $source_port] getNet]
+  set near {}
+  set all {}
+  foreach driver [tree_drivers [$source_net getName]] {
+    if {![drives_registers [$driver getNet]]} continue
+    lassign [iterm_location $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend all [list $distance [$driver getNet]]
+    if {$distance <= $macro_reach} {
+      lappend near [list $arrival [$driver getNet]]
+    }
+  }
+  if {[llength $near]} {
+    set net [lindex [lsort -real -index 0 $near] 0 1]
+  } elseif {[llength $all]} {
+    set net [lindex [lsort -real -index 0 $all] 0 1]
+  } else {
+    utl::error FLW 922 "no leaf net below $source_port for $instance_name/$pin_name"
+  }
+  lappend choices [list $iterm $net]
+}
+
+foreach choice $choices {
+  lassign $choice iterm net
+  $iterm connect $net
+}
+
+# A pin that lands more than 20 ps after the mean moves up to the net that feeds its leaf
+# buffer, and moves back if that is no earlier.
+estimate_parasitics -placement
+set moved {}
+foreach entry $::lle_macro_clock_pins {
+  lassign $entry instance_name pin_name net_name clock
+  set iterm [[lle_instance $instance_name] findITerm $pin_name]
+  set arrival [pin_arrival $instance_name/$pin_name]
+  if {$arrival - [dict get $means $clock] <= 20.0} continue
+  set leaf [$iterm getNet]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  $iterm disconnect
+  $iterm connect $parent
+  lappend moved [list $iterm $instance_name/$pin_name $leaf $arrival]
+}
+
+estimate_parasitics -placement
+set restored 0
+foreach move $moved {
+  lassign $move iterm pin_name leaf arrival
+  if {[pin_arrival $pin_name] < $arrival} continue
+  $iterm disconnect
+  $iterm connect $leaf
+  incr restored
+}
+puts "Macro clock pins moved up a level: [expr {[llength $moved] - $restored}] of [llength $moved] tried"
+
+estimate_parasitics -placement
+foreach entry $::lle_macro_clock_pins {
+  lassign $entry instance_name pin_name net_name clock
+  set iterm [[lle_instance $instance_name] findITerm $pin_name]
+  set arrival [pin_arrival $instance_name/$pin_name]
+  puts [format "Macro clock offset %s/%s: %.1f ps at %.1f ps, mean %.1f ps, on %s" $instance_name $pin_name \
+    [expr {$arrival - [dict get $means $clock]}] $arrival [dict get $means $clock] [[$iterm getNet] getName]]
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built.
 set ::clock_tree_built 1
@@ -7,6 +150,9 @@ read_sdc $::env(LLE_FUNC_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# The hold buffers HB1 to HB4 are free for this repair, though the platform's *xp* pattern bars
+# them: BUFx2 alone ran out at 13,021 buffers (RSZ-0060) on the scan and macro inputs.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

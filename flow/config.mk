@@ -60,9 +60,13 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LLE_FLOW)/placement.tcl
 
 # CLOCK TREE
+# SLVT BUFx12f buffers keep insertion under 350 ps, and balanced levels bring the registers
+# behind clock gates level with the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LLE_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(LLE_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTE

@@ -41,13 +41,17 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SETTINGS) \
   flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/power_grid.tcl
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/placement.tcl
+# The scan chains are stitched by location after global placement, in place on 3_3_place_gp.odb.
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/placement.tcl flow/scan_chains.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=3_3_scan_chains
+	grep -q "^Scan chains: 16 chains" $(FLOW_LOGS)/3_3_scan_chains.log
+	touch $@
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock.tcl
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
@@ -84,4 +88,29 @@ flow-check:
 	  grep -q "^Check $$part done, 0 failed" $(FLOW_LOGS)/check_$$part.log || { echo "FAIL $$part: checks did not all pass or did not finish"; failed=1; }; \
 	done; \
 	RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl || failed=1; \
+	RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit $(CURDIR)/scripts/check_scan.tcl || failed=1; \
+	exit $$failed
+
+# SIGN-OFF
+# The flow to GDS, the project's own scripts on the final layout and the sign-off command.
+# Every part runs before the target fails, and each keeps its log under build/signoff_logs.
+SIGNOFF_LOGS := $(CURDIR)/build/signoff_logs
+
+.PHONY: signoff scan-shift
+
+scan-shift:
+	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+
+signoff: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(SIGNOFF_LOGS); \
+	failed=0; \
+	for part in own-checks scan-shift; do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
+	    echo "PASS $$part"; \
+	  else \
+	    echo "FAIL $$part, log $(SIGNOFF_LOGS)/$$part.log"; failed=1; \
+	  fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log | tail -3; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff.log || failed=1; \
 	exit $$failed
