@@ -32,6 +32,7 @@ formal:
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/own_checks.mk
 
 clean:
 	rm -rf build/*
