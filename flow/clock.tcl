@@ -55,11 +55,13 @@ proc iterm_location {iterm} {
 }
 
 # MACRO CLOCK PINS
-# Each macro clock pin goes on the earliest leaf net of the register tree whose driver stands
-# within 40 um of the pin, else on the nearest one. A first pass that aimed each pin 40 ps
-# ahead of the registers on upper nets of the tree put pins up to 860 ps late, since a long
-# branch there is slow; the clock script reports the offsets reached.
+# Each macro clock pin gets a BUFx12f of its own at the pin, fed from the net two levels above
+# the earliest leaf buffer within 40 um, so that the pin stands about one buffer stage ahead of
+# the registers. A pin that lands more than 60 ps ahead takes its feed one level lower. Hung
+# straight on the leaf nets in an earlier run, the pins came 17 to 99 ps late, with up to
+# 190 ps of slew on the long leaf wires.
 set macro_reach 40.0
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 estimate_parasitics -placement
 
 set means {}
@@ -70,7 +72,16 @@ foreach entry $::lle_macro_clock_pins {
   }
 }
 
-set choices {}
+proc driver_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+set feeds {}
+set index 0
 foreach entry $::lle_macro_clock_pins {
   lassign $entry instance_name pin_name net_name clock
   set iterm [[lle_instance $instance_name] findITerm $pin_name]
@@ -91,56 +102,55 @@ foreach entry $::lle_macro_clock_pins {
     }
   }
   if {[llength $near]} {
-    set net [lindex [lsort -real -index 0 $near] 0 1]
+    set leaf [lindex [lsort -real -index 0 $near] 0 1]
   } elseif {[llength $all]} {
-    set net [lindex [lsort -real -index 0 $all] 0 1]
+    set leaf [lindex [lsort -real -index 0 $all] 0 1]
   } else {
     utl::error FLW 922 "no leaf net below $source_port for $instance_name/$pin_name"
   }
-  lappend choices [list $iterm $net]
-}
 
-foreach choice $choices {
-  lassign $choice iterm net
-  $iterm connect $net
-}
+  set parent [driver_input_net $leaf]
+  if {$parent eq "NULL"} {
+    set parent $leaf
+  }
+  set feed [driver_input_net $parent]
+  if {$feed eq "NULL"} {
+    set feed $parent
+  }
 
-# A pin that lands more than 20 ps after the mean moves up to the net that feeds its leaf
-# buffer, and moves back if that is no earlier.
-estimate_parasitics -placement
-set moved {}
-foreach entry $::lle_macro_clock_pins {
-  lassign $entry instance_name pin_name net_name clock
-  set iterm [[lle_instance $instance_name] findITerm $pin_name]
-  set arrival [pin_arrival $instance_name/$pin_name]
-  if {$arrival - [dict get $means $clock] <= 20.0} continue
-  set leaf [$iterm getNet]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  if {$parent eq "NULL"} continue
-  $iterm disconnect
-  $iterm connect $parent
-  lappend moved [list $iterm $instance_name/$pin_name $leaf $arrival]
+  set buffer [odb::dbInst_create [lle_block] $macro_buffer macro_clock_buffer_$index]
+  $buffer setLocation [lle_database_units $pin_x] [lle_database_units $pin_y]
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create [lle_block] macro_clock_$index]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  lappend feeds [list $instance_name/$pin_name $clock $buffer $parent]
+  incr index
 }
+global_connect
 
 estimate_parasitics -placement
-set restored 0
-foreach move $moved {
-  lassign $move iterm pin_name leaf arrival
-  if {[pin_arrival $pin_name] < $arrival} continue
-  $iterm disconnect
-  $iterm connect $leaf
-  incr restored
+set lowered 0
+foreach feed $feeds {
+  lassign $feed pin_name clock buffer parent
+  if {[pin_arrival $pin_name] - [dict get $means $clock] >= -60.0} continue
+  set input [$buffer findITerm A]
+  if {[$input getNet] eq $parent} continue
+  $input disconnect
+  $input connect $parent
+  incr lowered
 }
-puts "Macro clock pins moved up a level: [expr {[llength $moved] - $restored}] of [llength $moved] tried"
+puts "Macro clock buffers: $index, $lowered fed one level lower"
 
 estimate_parasitics -placement
-foreach entry $::lle_macro_clock_pins {
-  lassign $entry instance_name pin_name net_name clock
-  set iterm [[lle_instance $instance_name] findITerm $pin_name]
-  set arrival [pin_arrival $instance_name/$pin_name]
-  puts [format "Macro clock offset %s/%s: %.1f ps at %.1f ps, mean %.1f ps, on %s" $instance_name $pin_name \
-    [expr {$arrival - [dict get $means $clock]}] $arrival [dict get $means $clock] [[$iterm getNet] getName]]
+foreach feed $feeds {
+  lassign $feed pin_name clock buffer parent
+  set arrival [pin_arrival $pin_name]
+  puts [format "Macro clock offset %s: %.1f ps at %.1f ps, mean %.1f ps, from %s" $pin_name \
+    [expr {$arrival - [dict get $means $clock]}] $arrival [dict get $means $clock] \
+    [[[$buffer findITerm A] getNet] getName]]
 }
 
 # CONSTRAINTS AFTER THE TREE
