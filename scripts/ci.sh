@@ -30,7 +30,7 @@ mkdir -p build/ci
 step reference make reference
 step four_state make four-state
 step formal make formal
-step function signoff run signoff/lle.toml --only lock,design,bench,mutants --out build/signoff/function
+step function signoff run signoff/lle.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make flow-ci

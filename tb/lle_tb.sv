@@ -2765,6 +2765,8 @@ module lle_tb;
     wait_core(20);
   endtask
 
+  bit limit_stalled = 1'b0;
+
   task automatic test_credits();
     int flits_before;
     int counted;
@@ -2819,11 +2821,17 @@ module lle_tb;
 
     // ring write against a consume, timed through the ring phase band
     choose_window();
+    write_template(200, make_template(3, 1));
     set_credit(0, 0, 4095);
     for (int vc = 1; vc < 4; vc++)
       set_credit(vc, 255, 4095);
     set_control(CTL_GEN);
     wait_core(60);
+
+    // Template 200 is outside the range and is read while the queue waits for VC0, so every TLP that
+    // follows must still come from the templates in order.
+    for (int k = 0; k < 4; k++)
+      ring_expect(16'h1000 + 16'(4 * 200 + k), template_table[200][32*k +: 32], "template read while the queue waits for credits");
     calibration = 1000;
     for (int i = 0; i < 3; i++) begin
       edge_index = window_edge(ring_cycle + 20);
@@ -2879,8 +2887,22 @@ module lle_tb;
     ring_write(REG_FLIT_LIMIT, 32'd3);
     for (int i = 0; i < 2; i++) begin
       flits_before = rx_expected;
+      limit_stalled = 1'b0;
+
+      // the second time, tx_ready is low while the last word before the limit waits
+      if (i == 1)
+        fork
+          begin
+            while (!(tx_valid && our_word_index == 6 && rx_expected - flits_before == 2))
+              @(negedge core_clk);
+            tx_ready_low_left = 3;
+            limit_stalled = 1'b1;
+          end
+        join_none
       set_control(CTL_GEN);
       wait_tx_quiet(40, 2000.0);
+      if (i == 1 && !limit_stalled)
+        fail("tx_ready was never low while the last word before the flit limit waited");
       ring_expect(REG_STATUS, 32'h0000_0009, "STATUS with the flit limit reached");
       set_control(32'h0);
       if (rx_expected - flits_before != 3)
@@ -3732,6 +3754,60 @@ module lle_tb;
     wait_ring(20);
   endtask
 
+  // RING RESET ACROSS A RING REQUEST
+  // The ring reset falls in each core cycle of a request crossing to the core and back, with traffic
+  // running. Template reads take the even offsets and fault entry writes the odd ones. No response
+  // leaves after the reset, a write leaves the entry old or new, and the next request reads it right.
+  task automatic ring_reset_in_request();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [15:0] address;
+    int template_index;
+    int word_index;
+    longint request_before;
+    for (int offset = 0; offset < 48; offset++) begin
+      template_index = offset % 8;
+      word_index = (offset / 8) % 4;
+      old_value = '0;
+      if (offset % 2) begin
+        address = 16'h2040 + 16'(offset);
+        data = 32'(random64());
+        ring_read(address, old_value);
+      end else begin
+        address = 16'h1000 + 16'(4 * template_index + word_index);
+        data = 32'h0;
+      end
+      request_before = ring_request_edge;
+      fork
+        begin
+          logic [31:0] answer;
+          int abandoned;
+          ring_access((offset % 2) ? 1 : 2, address, data, -1, answer, abandoned);
+        end
+      join_none
+      while (ring_request_edge == request_before)
+        @(posedge ring_clk);
+      wait_core(offset);
+      #0.1;
+      ring_rst_n = 1'b0;
+      ring_abandon = 1'b1;
+      ring_queue_word.delete();
+      ring_queue_edge.delete();
+      ring_queue_tag.delete();
+      wait_ring(5);
+      #0.3;
+      ring_rst_n = 1'b1;
+      wait_ring(3);
+      ring_read(address, new_value);
+      expected = (offset % 2) ? data : template_table[template_index][32*word_index +: 32];
+      if (new_value != expected && !((offset % 2) && new_value == old_value))
+        fail($sformatf("address %h reads %h after a ring reset %0d core cycles into a request to it, expected %h",
+                       address, new_value, offset, expected));
+    end
+  endtask
+
   task automatic test_reset_alone();
     bring_up();
     dev_auto = 1'b1;
@@ -3754,6 +3830,7 @@ module lle_tb;
     ring_expect(CNT_OVERFLOWS, 32'd0, "OVERFLOWS after lane resets of a healthy link");
 
     ring_reset_alone();
+    ring_reset_in_request();
     wait_captured(20, 3000.0, "traffic after ring reset");
     quiesce();
     check_receive_counters(3, 6, 0);
@@ -3940,6 +4017,83 @@ module lle_tb;
     ring_queue_tag.push_back(0);
   endtask
 
+  // CORE RESET ACROSS A RING REQUEST
+  // The core reset falls in each core cycle of a read and of a write crossing to the core and back.
+  // An answer after the fall has status 2 with the write data or 0 for a read. A fault entry write
+  // answered done is in the table, and one answered with status 2 may or may not be, since the
+  // specification does not say how a request already in the core ends.
+  task automatic core_reset_in_request();
+    logic [31:0] answer;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [15:0] address;
+    int status;
+    int tries;
+    int answered_in_reset;
+    int performed_in_reset;
+    int first_status;
+    longint request_before;
+    longint fall_cycle;
+    answered_in_reset = 0;
+    performed_in_reset = 0;
+    for (int offset = 0; offset < 48; offset++)
+      for (int command = 1; command <= 2; command++) begin
+        data = (command == 1) ? 32'(random64()) : 32'h0;
+        address = (command == 1) ? 16'h2010 + 16'(offset) : REG_ID;
+        if (command == 1)
+          ring_read(address, old_value);
+        request_before = ring_request_edge;
+        fork
+          ring_access(command, address, data, -1, answer, status);
+          begin
+            while (ring_request_edge == request_before)
+              @(posedge ring_clk);
+            wait_core(offset);
+            #0.1;
+            core_rst_n = 1'b0;
+            control_value = '0;
+            fall_cycle = cycle;
+          end
+        join
+        first_status = status;
+        if (status == 2) begin
+          answered_in_reset++;
+          if (answer != data)
+            fail($sformatf("command %0d answered with status 2 and data %h, expected %h", command, answer, data));
+        end else if (status != 0) begin
+          fail($sformatf("command %0d answered with status %0d across a core reset", command, status));
+        end else if (command == 2 && answer != ID_VALUE) begin
+          fail($sformatf("ID read across a core reset returns %h", answer));
+        end
+        while (cycle < fall_cycle + 34)
+          @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b1;
+        tries = 0;
+        status = 2;
+        while (status != 0) begin
+          ring_access(2, REG_ID, 32'h0, -1, answer, status);
+          tries++;
+          if (tries > 4)
+            fail("no ring request performed in four tries after a core reset");
+        end
+        if (command == 1) begin
+          logic [31:0] new_value;
+          ring_read(address, new_value);
+          if (new_value != data && !(first_status == 2 && new_value == old_value))
+            fail($sformatf("fault entry %h reads %h after a write of %h answered with status %0d across a core reset, it held %h",
+                           address, new_value, data, first_status, old_value));
+          if (first_status == 2 && new_value == data)
+            performed_in_reset++;
+        end
+      end
+    if (answered_in_reset == 0)
+      fail("no request crossing a core reset was answered with status 2");
+    note($sformatf("%0d requests crossing a core reset answered with status 2, %0d of them writes that were performed",
+                   answered_in_reset, performed_in_reset));
+    bench_counts_reset();
+  endtask
+
   task automatic test_ring_access();
     logic [15:0] rw_address [8];
     logic [31:0] rw_mask [8];
@@ -3964,6 +4118,7 @@ module lle_tb;
       ring_expect(16'(a), 32'h0, "counter after reset");
     for (int a = 16'h30; a < 16'h3B; a++)
       ring_expect(16'(a), 32'h0, "counter after reset");
+    core_reset_in_request();
 
     // read and write registers
     rw_address = '{REG_TEMPLATE_RANGE, REG_FLIT_LIMIT, REG_PRBS_SEED, REG_REPLAY_TIMEOUT, REG_FAULT_COUNT,
