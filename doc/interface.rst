@@ -572,8 +572,10 @@ it wait at most two cycles.
 The ring master has at most one request outstanding to this station. A request that arrives while
 the ring side's copy of the core reset is asserted gets a response with status 2 and is not
 performed. That copy releases within 6 ``ring_clk`` cycles after ``core_rst_n`` rises, and a request
-that arrives later is performed. A status 2 response carries the write data of a write and 0 for a
-read. A packet with a command other than 1 or 2 is passed on unchanged, whatever its hop count. A
+that arrives later is performed. A write that has already crossed to the core when
+``core_rst_n`` falls can be performed although its response has status 2, so the master reads the
+entry back after a status 2 write. A status 2 response carries the write data of a
+write and 0 for a read. A packet with a command other than 1 or 2 is passed on unchanged, whatever its hop count. A
 request with hop count 0 that arrives while one is still open is dropped.
 
 Address map

@@ -596,11 +596,16 @@ Clock trees
 - ``core_clk`` enters at the middle of the south edge and runs up a channel of the south group to a
   root at the die centre. Wire RC is estimated on M5, and the tree uses LVT and SLVT buffers to stay
   within 350 ps of insertion and 80 ps of skew, macros included.
-- The macros' clock pins are disconnected before CTS and hung on the register tree afterwards,
-  about 40 ps ahead of the registers that feed them, which takes up most of their 50 ps hold.
+- The tree is built from ``BUFx12f_ASAP7_75t_SL`` with balanced levels, so that the registers
+  behind the 22 clock gates (about 5,400 of the 8,800 on ``core_clk``) come level with the free
+  ones.
+- The macros' clock pins are disconnected before CTS. Afterwards each gets a ``BUFx12f`` of its
+  own at the pin, fed from the net two levels above the nearest leaf buffer, so that it stands
+  about one buffer stage ahead of the registers and covers part of the macros' 50 ps hold. Hung
+  straight on leaf nets, the pins came up to 99 ps late with 190 ps of slew.
 - The registers on port paths (``tx_out`` at the west edge, ``capture_if`` at the east edge) are
   the leaves farthest from the root. Sign-off holds them within 5% of the period (47 ps) of the
-  clock's mean arrival at every corner. The tree balances them to the mean, and we budget 40 ps.
+  clock's mean arrival at every corner, and we budget 40 ps.
 - The four ``rx_clkN`` trees stay small and shallow inside their bands, so that lane inputs meet
   hold against the pin (40 ps minimum input delay) with few delay cells.
 - Clock gates are ``lle_clock_gate`` around ``ICGx1_ASAP7_75t_L``, with SE from ``scan_en``.
@@ -614,6 +619,18 @@ index. No chain mixes clocks, and none ends on a synchronizer's first stage. The
 use flops with asynchronous clear and are left out of the chains. The scan ports stand in the RTL
 from the start, with the outputs tied low until insertion. Scan shift is timed at 100 MHz in the
 ``shift`` mode, and a shift simulation of the project's own passes a pattern through every chain.
+
+- Synthesis maps every flop to ``DFFHQNx*``, and ``flow/scan.tcl`` swaps each for the ``SDFHx*``
+  of its drive and flavour on the synthesis database (9,829 flops).
+- ``flow/scan_chains.tcl`` stitches the chains after global placement. It finds each flop's domain
+  by tracing its clock back through the clock gates, orders the flops of a chain up the west half
+  and down the east half of their area, so that both ends lie at the south where the scan ports
+  are, and cuts ``core_clk`` into 11 chains of 801 or 802 flops. The lane chains have 177 flops
+  and the ring chain 306. A port buffer stands at each scan pin.
+- ``SDFH`` has only ``QN``, so every stage inverts. The chain list in ``scan_chains.txt`` gives
+  each flop's chain and position, and the shift simulation takes its expectation from it.
+- A synchronizer's first stage is found by tracing its D back, not by name, since a 6-bit
+  synchronizer flattens to ``stage[0..11]``. There are 60 first stages in 20 synchronizers.
 
 Sign-off
 --------

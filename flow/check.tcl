@@ -85,8 +85,10 @@ result [expr {$status == 0 && ![llength $messages]}] read_sdc "[file tail $sdc]:
 # set_max_delay.
 # In shift, OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the 5,400
 # registers behind the clock gates would show as unclocked. check_setup therefore runs with
-# scan_en's case analysis taken off again, after read_sdc has been judged above; scan_en
-# itself then needs no input delay.
+# scan_en's case analysis taken off again, after read_sdc has been judged above. scan_en then
+# needs no input delay, and the functional D pins of scan flops, which shift does not use, may
+# be unconstrained (16 of them, fed from the bypassed reset synchronizers); any other
+# unconstrained endpoint fails.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set unbudgeted_ports {core_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}
@@ -97,6 +99,7 @@ if {$mode eq "shift"} {
 set status [catch {tee -variable setup_log -quiet {check_setup -verbose}} message]
 set messages {}
 set listed ""
+set unused_data_pins 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {input ports missing set_input_delay} $line]} {
     set listed inputs
@@ -106,10 +109,31 @@ foreach line [split $setup_log "\n"] {
     if {$port ni $unbudgeted_ports} { lappend messages "input $port has no input delay" }
     continue
   }
+  if {$mode eq "shift" && [regexp {There are \d+ unconstrained endpoints} $line]} {
+    set listed endpoints
+    continue
+  }
+  if {$listed eq "endpoints" && [regexp {^\s+(\S+)/D\s*$} $line -> instance_name]} {
+    set instance [[lle_block] findInst $instance_name]
+    if {$instance eq "NULL"} {
+      set instance [[lle_block] findInst [string map {[ \\[ ] \\]} $instance_name]]
+    }
+    if {$instance ne "NULL" && [string match SDFH* [[$instance getMaster] getName]]} {
+      incr unused_data_pins
+      continue
+    }
+  }
+  if {$listed eq "endpoints" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    lappend messages "unconstrained endpoint $pin"
+    continue
+  }
   set listed ""
   if {[llength [timer_messages $line]]} { lappend messages [string trim $line] }
 }
 result [expr {$status == 0 && ![llength $messages]}] check_setup "[llength $messages] messages [lrange $messages 0 9] $message"
+if {$mode eq "shift"} {
+  puts "Note shift/check_setup: $unused_data_pins unconstrained scan flop D pins left aside"
+}
 
 puts "Check $mode done, $failures failed"
 exit [expr {$failures ? 1 : 0}]
