@@ -18,6 +18,7 @@ faults=(
   "macro_supply flow-ci FAIL floorplan/check_power_grid_VDD"
   "buffer_supply flow-ci FAIL func/global_connect"
   "scan_chain_clock flow-ci FAIL chain_11"
+  "shift_unconstrained flow-check FAIL shift/check_setup"
 )
 
 passed=0
