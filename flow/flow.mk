@@ -57,8 +57,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl fl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
 	$(ORFS) do-route
 
+# do-finish writes the database, DEF, netlist and SPEF; do-gds streams the GDS from the DEF.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # Any ORFS target or step, for example 'make orfs-do-2_4_floorplan_pdn'
 orfs-%:
@@ -114,3 +115,24 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log | tail -3; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff.log || failed=1; \
 	exit $$failed
+
+# HAND-OFF VIEWS
+# GDS, LEF, a Liberty model for each corner, the scan-inserted netlist, SPEF and both SDCs, under
+# build/views. Each corner's model is written in a session of its own.
+VIEWS := $(CURDIR)/build/views
+
+.PHONY: views
+
+views: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	@$(OWN_CHECKS_LIBRARIES) || { echo "FAIL views: the flow's Liberty lists cannot be read"; exit 1; }; \
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libraries=$$WC_LIB_FILES;; TT) libraries=$$TC_LIB_FILES;; FF) libraries=$$BC_LIB_FILES;; esac; \
+	  LLE_VIEW_CORNER=$$corner LLE_VIEW_LIBRARIES="$$libraries" LLE_VIEWS=$(VIEWS) LLE_RESULTS=$(FLOW_RESULTS) \
+	    LLE_ROOT=$(CURDIR) openroad -no_splash -exit $(CURDIR)/flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1; \
+	  grep -q "^View lle_$$corner.lib written" $(VIEWS)/views_$$corner.log || { echo "FAIL views: $$corner, see $(VIEWS)/views_$$corner.log"; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/lle.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/lle.spef
+	cp constraints/lle_func.sdc constraints/lle_shift.sdc $(VIEWS)/
+	@echo "views: $$(ls $(VIEWS) | grep -v '\.log$$' | tr '\n' ' ')"

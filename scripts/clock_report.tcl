@@ -99,7 +99,8 @@ if {[info exists ::env(LLE_SESSION)]} {
         dict set tree_pins $name $pin
         set instance [$pin instance]
         set instance_name [get_full_name $instance]
-        if {[dict exists $macros $instance_name]} {
+        # The database escapes the brackets of generated names, so macros are told by master.
+        if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
           dict set sinks $name macro
           continue
         }
