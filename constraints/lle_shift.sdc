@@ -94,9 +94,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # RESETS
 set reset_ports [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 ring_rst_n}]
 
-# Reset inputs are asynchronous, so only their delay is bounded. With the reset synchronizers bypassed they reach the registers directly.
-set_max_delay 800 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# The top holds every reset high while shifting. With the reset synchronizers bypassed, a timed
+# reset would reach the D pins of 2,140 scan flops over a tree longer than the 800 ps bound, on
+# paths that shift never uses.
+set_case_analysis 1 $reset_ports
 
 # CROSSINGS
 # Crossing registers are found by their clock and by the synchronizer instance names, and a

@@ -16,6 +16,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb*.write_gray", "u_eb*.write_binary", "u_eb*.read_gray", "u_eb*.read_binary"]
+reason = "elastic-buffer pointers in Gray code, one bit changing a write or read; synthesis merged the top Gray bit with the binary one"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "ring handshake: request and acknowledge toggles, and the core's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_address", "u_ring.request_write", "u_ring.request_write_data"]
+reason = "request word held by the ring station until the core has seen the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_status"]
+reason = "response word held by the registers until the ring station has seen the acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
+modes = ["func"]
+reason = "domain resets, asserted asynchronously and released by lle_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage", "u_lane_reset_sync*.second_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "reset copies into the far domains, each through a two-flop synchronizer on the far clock"
+
 # MODES
 [[mode]]
 name = "func"
