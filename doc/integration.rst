@@ -15,7 +15,10 @@ Liberty views and is an estimate.
 Views delivered
 ---------------
 
-The Makefile builds every view from the final routed database.
+``make views`` writes every view from the final routed database under ``build/views``, and ``make
+own-checks`` writes the Gray bus table under ``build/own_checks``. Each Liberty model is written in
+a session of its own corner, from the ``func`` SDC without its driving cells, since the model
+would otherwise count the clock port's driver into every arc.
 
 .. list-table::
    :header-rows: 1

@@ -640,8 +640,9 @@ The block signs off as one level, ``lle``, with ``signoff/lle.toml`` including t
 partition. 50,000 instances and 20 macros route flat in about two hours, and the natural cut at the
 elastic buffers would put ``core_clk`` across every boundary.
 
-- CI runs ``signoff run --only lock,design,bench`` and ``signoff run --early`` on the placed
-  database, with the flow through global placement and the project's floorplan check.
+- CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and ``signoff run --early``
+  on the placed database, with the flow through global placement and scan stitching and the
+  project's floorplan and scan-chain checks.
 - ``make signoff`` rebuilds from a clean checkout to GDS and runs the whole command and the
   project's own scripts. The design is signed off when one such run gives SIGNOFF PASS and those
   scripts pass.

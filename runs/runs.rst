@@ -34,3 +34,21 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - not run
      - not read
+   * - ``clock_tree`` (``buffered``)
+     - 86c2848
+     - clock tree (4_1), placement parasitics
+     - +0.1 (core_clk, after repair)
+     - 0
+     - +8.0 (after 191 hold buffers)
+     - not routed
+     - not run
+     - not read
+   * - ``first_pass``
+     - 86c2848
+     - GDS and sign-off (extracted, SS/TT/FF)
+     - -44.6 (core_clk, func, SS)
+     - -79.0 (4 endpoints)
+     - -1.0 (FF, 4 endpoints)
+     - 0
+     - 3 router markers; deck 0 judged
+     - 24,443 (53.7%)
