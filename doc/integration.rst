@@ -175,8 +175,8 @@ M7 reservation
 --------------
 
 A third of the M7 tracks over the block is left to the top for its SerDes-to-analyzer routes. M7
-is blocked inside the block in evenly spaced vertical stripes that together cover 55 um of the
-165 um width (859 of 2,578 tracks at the 64 nm pitch). The block's M7 supply straps and any M7
+is blocked inside the block in six evenly spaced vertical stripes that together cover 58.7 um of
+the 176 um width (916 of 2,750 tracks at the 64 nm pitch). The block's M7 supply straps and any M7
 signal routing lie between the stripes. The abstract leaves the stripes open, and the project's
 floorplan check holds the placed design to them.
 
@@ -184,7 +184,8 @@ Power
 -----
 
 - One supply, VDD and VSS, at 0.63 V at SS. There are no power domains and no power switches.
-- The block's supply pins are its M7 straps, so the top connects them from its own grid above M7.
+- The block's supply pins are its M7 straps, 14 pairs of VDD and VSS straps 0.544 um wide, so the
+  top connects them from its own grid above M7.
 - The grid inside the block uses M1 and M2 rails, M5 straps over every macro to its M4 supply pins,
   M6, and the M7 straps.
 - Static IR drop inside the block is at most 2% per rail (12.6 mV) at SS, measured from the block's

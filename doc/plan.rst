@@ -572,20 +572,26 @@ north edge.
   (bits 255:128, lanes 2 and 3) in the same group against the south edge. Each group is two
   face-to-face pairs, MY then R0, each sharing a channel of about 15 um for its data, the bank mux
   and hold buffers. A group is 84 um high and about 97 um wide.
-- Rows under 14 um beside a macro get no taps, so macros are placed flush with each other or with
-  channels of at least 15 um.
+- Rows under 14 um beside a macro get no taps, so macros are placed flush with each other, with
+  channels of at least 15 um, or with gaps that the macro halos empty of rows. The column macros
+  stand 2.16 um apart (eight rows), since abutted macros there broke M4 spacing at their bit 0
+  pins.
 - The centre band between the two groups, about 80 um high, holds ``rx_flit``, ``tx_gen``,
   ``credit``, replay control and ``fault``. The template, credit-log and fault-table macros sit at
-  its east end (about 58 um of macros, 42 um high) in R0, with pins facing the transmit generator.
+  its east end in R0, one above the other, with pins facing the transmit generator.
 - A column along the east edge holds ``capture_if`` and its output registers. ``ring_station`` and
   ``regs`` sit in the north-east corner under the ring pins, east of the north replay group.
-- The top reserves a third of the M7 tracks. M7 is blocked in evenly spaced vertical stripes
-  covering 55 um of the 165 um width (859 of 2,578 tracks at 64 nm), and signal routing and straps
-  use the rest.
+- The top reserves a third of the M7 tracks. M7 is blocked in six evenly spaced vertical stripes
+  covering 58.7 um of the 176 um width (916 of 2,750 tracks at 64 nm), and signal routing and
+  straps use the rest.
 - The power grid uses M1 and M2 rails, M5 straps over every macro to reach its M4 supply pins, M6,
   and M7 straps that are the block's supply pins. Static IR drop stays within 2% of 0.63 V
   (12.6 mV) per rail at SS, with 3 mW per 256x128 macro and 1 mW per smaller macro (36 mW of macros
   in all).
+- The M7 straps come in 14 VDD and VSS pairs, one on each side of every reserved stripe, one over
+  the elastic-buffer macros and one at the east edge, so that no cell lies more than about 8 um
+  from a pair. The register files have a grid of their own with M5 straps at 1 um and M6 straps
+  joined to the pair above them.
 
 The macros block M1 to M4 only, so the 256-bit replay data, the Gray pointers and the ring pins
 above the north group cross the macros on M5 to M7.

@@ -58,6 +58,7 @@ export PDN_TCL = $(LLE_FLOW)/power_grid.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LLE_FLOW)/placement.tcl
+export PRE_RESIZE_TCL = $(LLE_FLOW)/resize.tcl
 
 # CLOCK TREE
 # SLVT BUFx12f buffers keep insertion under 350 ps, and balanced levels bring the registers

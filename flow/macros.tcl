@@ -67,14 +67,18 @@ set replay_right $x
 set template_channel 16.0
 set template_left [expr {$replay_right + $template_channel}]
 set column {u_tx_gen.u_template_low.u_macro u_tx_gen.u_template_high.u_macro u_credit.u_log.u_macro u_fault.u_table.u_macro}
-set column_height 0.0
+
+# Abutted, the bit 0 pin wire of each macro broke M4 spacing to the macro below (run first_pass).
+# The gap of eight rows leaves no row between the macros' halos.
+set column_gap 2.16
+set column_height [expr {([llength $column] - 1) * $column_gap}]
 foreach name $column {
   set column_height [expr {$column_height + [lle_microns [[[lle_instance $name] getMaster] getHeight]]}]
 }
-set y [expr {($core_bottom + $core_top + $column_height) / 2.0}]
+set y [expr {($core_bottom + $core_top + $column_height) / 2.0 + $column_gap}]
 foreach name $column {
   set master [[lle_instance $name] getMaster]
-  set y [expr {$y - [lle_microns [$master getHeight]]}]
+  set y [expr {$y - $column_gap - [lle_microns [$master getHeight]]}]
   put_macro [lle_instance $name] $template_left $y R0
   set column_right [expr {$template_left + [lle_microns [$master getWidth]]}]
 }
