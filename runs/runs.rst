@@ -52,3 +52,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 3 router markers; deck 0 judged
      - 24,443 (53.7%)
+   * - ``second_pass_grt``
+     - 86c2848
+     - global route (5_1), after repair
+     - +1.2 (core_clk)
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - not read

@@ -34,7 +34,7 @@ crossings are now listed, and the shift mode holds the resets high as the top do
 What remains is listed in ``signoff/pending``:
 
 - Setup at SS misses by 44.6 ps on four ``tx_gen`` endpoints (``crc_state`` to ``new_word``). Global
-  route had met setup with 35 ps to spare; the detailed routes of this cone came out longer.
+  route had met setup with 0.035 ps to spare; the detailed routes of this cone came out longer.
 - Hold at FF misses by 1.0 ps on four scan inputs of the capture FIFO entries.
 - ``test_mode`` reaches its loads through ``INVx1`` cells, 73 on one of them, with up to 2.3 ns
   of slew on 177 pins. The flow holds it by case analysis, and repair skips a constant net. The
