@@ -102,8 +102,11 @@ What failed or went unchecked
 - The first pass lost 45 ps of setup between global route and sign-off. This run reaches global
   route with 1.2 ps, so the same loss must be expected, and no ECO stage exists yet to repair it.
   An ECO script repaired the first pass's database to +5.9 ps setup and +5.1 ps hold before
-  routing, but its detailed route started over on every net (2.7 million violations at the first
-  iteration, 35 GB) and was stopped. It is not part of the flow.
+  routing, but its detailed route was stopped at 2.7 million violations in the first iteration and
+  35 GB (the full route of the first pass had 12,399 there). A probe showed that the incremental
+  global route keeps every wire and guide, and that the repair itself takes the wires off the 107
+  nets it changes. The router therefore routed every net from its guide against the wires that
+  were still in place. The script is not part of the flow.
 - The clock tree stage reports 4,591 hold buffers where the first pass reported 191 for the same
   area. We did not find out why the count differs.
 - Clock-pin slew behind the capture output gate was not measured; the ECO script's sizing of the
