@@ -105,8 +105,9 @@ What failed or went unchecked
   routing, but its detailed route was stopped at 2.7 million violations in the first iteration and
   35 GB (the full route of the first pass had 12,399 there). A probe showed that the incremental
   global route keeps every wire and guide, and that the repair itself takes the wires off the 107
-  nets it changes. The router therefore routed every net from its guide against the wires that
-  were still in place. The script is not part of the flow.
+  nets it changes. The violation count suggests that the router routed every net again from its
+  guide against the wires still in place, which we have not confirmed. The script is not part of
+  the flow.
 - The clock tree stage reports 4,591 hold buffers where the first pass reported 191 for the same
   area. We did not find out why the count differs.
 - Clock-pin slew behind the capture output gate was not measured; the ECO script's sizing of the
