@@ -67,8 +67,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LLE_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(LLE_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+
+# The first pass lost 44.6 ps of setup and 9 ps of hold between global route and sign-off, so the
+# tree and global-route repairs aim 55 ps and 15 ps beyond zero.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 55
 
 # ROUTE
 export MIN_ROUTING_LAYER = M2

@@ -34,6 +34,11 @@ The SDC holds ``test_mode`` at a constant, and ``repair_design`` leaves a consta
 hook before the resize step takes the case analysis off for that repair, which then buffered the
 net. Later stages read the SDC again.
 
+The first pass lost 44.6 ps of setup and 9 ps of hold between global route and sign-off. Two more
+runs of the clock tree and global route stages on this placement raised the repair margins from
+0 and 8 ps to 40 and 15 ps, then to 55 and 15 ps. The flow keeps 55 and 15 ps, which global route
+reached with 2.5% of area in hold buffers at the tree and no setup buffers.
+
 Report lines
 ------------
 
@@ -91,6 +96,30 @@ Before and after
      - 824,908 um
      - 835,752 um
 
+.. list-table:: Repair margins, clock tree and global route of this placement
+   :header-rows: 1
+
+   * - setup / hold margin
+     - setup WNS at global route
+     - hold WNS at global route
+     - hold buffers area at the tree
+     - overflow
+   * - 0 / 8 ps
+     - +1.2 ps
+     - +8.0 ps
+     - +1.9%
+     - 0
+   * - 40 / 15 ps
+     - +40.3 ps
+     - +15.0 ps
+     - +2.5%
+     - 0
+   * - 55 / 15 ps (kept)
+     - +55.5 ps
+     - +15.0 ps
+     - +2.5%
+     - 0
+
 What failed or went unchecked
 -----------------------------
 
@@ -99,8 +128,9 @@ What failed or went unchecked
   database, with the first pass's instance powers matched by name, gave the same worst drops,
   since the register-file grid and the macros' powers are unchanged. Cells new in this run had no
   power in it.
-- The first pass lost 45 ps of setup between global route and sign-off. This run reaches global
-  route with 1.2 ps, so the same loss must be expected, and no ECO stage exists yet to repair it.
+- The first pass lost 45 ps of setup between global route and sign-off. Whether the 55 ps margin
+  covers that loss on this layout is known only after a detailed route, and no ECO stage exists
+  yet to repair what is left.
   An ECO script repaired the first pass's database to +5.9 ps setup and +5.1 ps hold before
   routing, but its detailed route was stopped at 2.7 million violations in the first iteration and
   35 GB (the full route of the first pass had 12,399 there). A probe showed that the incremental
