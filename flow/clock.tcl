@@ -49,10 +49,221 @@ proc drives_registers {net} {
   return 0
 }
 
+proc driver_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
 proc iterm_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [lle_microns $x] [lle_microns $y]]
 }
+
+# LONG LEAF NETS
+# In run first_pass the tree left leaf nets behind the capture FIFO's clock gates whose registers
+# stood in a column up to 126 um tall, and their clock pins saw up to 78 ps of slew at SS. A leaf
+# net whose registers span more than 60 um (half perimeter) is cut along its longer side into
+# groups of equal count, one for each 40 um of span. Each group but the one nearest the leaf
+# buffer gets a copy of that buffer, fed from the same net, so every register keeps its depth.
+# Cutting at 40 um into 30 um groups made the tree later and its skew worse (runs/third_pass).
+set leaf_span_limit 60.0
+set leaf_group_span 40.0
+
+proc tree_cell_input {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {([regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A") ||
+                ([string match ICG* $master] && $pin eq "CLK")}]
+}
+
+# Nets of every clock's tree, through buffers, inverters and clock gates
+proc clock_tree_nets {} {
+  set seen [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[lle_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set tree {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![tree_cell_input $iterm]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set long_leaves {}
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[tree_cell_input $iterm]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [list $iterm {*}[iterm_location $iterm]]
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > $leaf_span_limit} {
+    lappend long_leaves [list $net $driver $sinks [expr {$width >= $height ? 1 : 2}] \
+      [expr {max($width, $height)}] [worst_sink_slew $net]]
+  }
+}
+
+set leaf_index 0
+set split_leaves {}
+foreach leaf $long_leaves {
+  lassign $leaf net driver sinks axis span slew
+  set groups [expr {int(ceil($span / $leaf_group_span))}]
+  if {$groups < 2} continue
+  set sinks [lsort -real -index $axis $sinks]
+  set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+  set buffer [$driver getInst]
+  lassign [iterm_location $driver] driver_x driver_y
+
+  set parts {}
+  for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+    set part [lrange $sinks $start [expr {$start + $size - 1}]]
+    set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]]] / [llength $part]}]
+    set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]]] / [llength $part]}]
+    lappend parts [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $part]
+  }
+  set parts [lsort -real -index 0 $parts]
+
+  set leaf_nets [list $net]
+  foreach part [lrange $parts 1 end] {
+    lassign $part distance x y members
+    set copy [odb::dbInst_create [lle_block] [$buffer getMaster] clock_leaf_buffer_$leaf_index]
+    $copy setLocation [lle_database_units $x] [lle_database_units $y]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create [lle_block] clock_leaf_$leaf_index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend leaf_nets $copy_net
+    incr leaf_index
+  }
+  lappend split_leaves [list [$net getName] [llength $sinks] $span $slew $leaf_nets]
+}
+global_connect
+
+estimate_parasitics -placement
+foreach leaf $split_leaves {
+  lassign $leaf name count span slew leaf_nets
+  set after [tcl::mathfunc::max {*}[lmap leaf_net $leaf_nets {worst_sink_slew $leaf_net}]]
+  puts [format "Long leaf %s: %d sinks over %.1f um in %d nets, clock pin slew %.1f to %.1f ps at WC" \
+    $name $count $span [llength $leaf_nets] $slew $after]
+}
+puts "Long leaf nets: [llength $split_leaves] split, $leaf_index buffers added"
+
+# CLOCK GATE FEEDS
+# The registers behind each capture FIFO clock gate spread over 100 um, and the tree brought
+# some gates' registers in up to 34 ps after their clock's mean, which set the latest insertion
+# (358 ps) and the skew against the early macro pins (98 ps) in a trial tree (runs/third_pass).
+# A gate whose registers arrive more than 10 ps after the mean takes its clock from the net above
+# its driver, up to two levels, as long as that brings them closer to the mean.
+set gate_late_limit 10.0
+
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[tree_cell_input $iterm]} {
+        foreach next [[$iterm getInst] getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
+        }
+      } else {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc gate_offset {gate clock} {
+  set pins [registers_below [[$gate findITerm GCLK] getNet]]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins] - [mean_register_arrival $clock]}]
+}
+
+set moved_gates 0
+foreach gate [[lle_block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set input [$gate findITerm CLK]
+  set clocks [get_property [get_pins [$gate getName]/CLK] clocks]
+  if {![llength $clocks] || [llength [registers_below [[$gate findITerm GCLK] getNet]]] == 0} continue
+  set clock [get_name [lindex $clocks 0]]
+  set offset [gate_offset $gate $clock]
+  set first $offset
+  for {set level 0} {$level < 2 && $offset > $gate_late_limit} {incr level} {
+    set net [$input getNet]
+    set parent [driver_input_net $net]
+    if {$parent eq "NULL"} break
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set moved [gate_offset $gate $clock]
+    if {abs($moved) >= abs($offset)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $moved
+  }
+  if {$offset != $first} {
+    incr moved_gates
+    puts [format "Clock gate %s: registers %.1f to %.1f ps from the %s mean" [$gate getName] $first $offset $clock]
+  }
+}
+puts "Clock gate feeds: $moved_gates gates moved up"
 
 # MACRO CLOCK PINS
 # Each macro clock pin gets a BUFx12f of its own at the pin, fed from the net two levels above
@@ -70,14 +281,6 @@ foreach entry $::lle_macro_clock_pins {
   if {![dict exists $means $clock]} {
     dict set means $clock [mean_register_arrival $clock]
   }
-}
-
-proc driver_input_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return "NULL"
-  }
-  return [[[$driver getInst] findITerm A] getNet]
 }
 
 set feeds {}

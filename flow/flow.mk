@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SETTINGS := flow/config.mk flow/setup.tcl flow/parasitics.tcl constraints/lle_func.sdc
 
-.PHONY: synth floorplan place cts route final outline flow-ci flow-check
+.PHONY: synth floorplan place cts route eco final outline flow-ci flow-check
 
 # STAGES
 # Each stage starts from the database that the previous one saved under build/flow/results, and
@@ -27,6 +27,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.done
 final: $(FLOW_RESULTS)/6_final.odb
 
 # The scan swap rewrites 1_synth.odb in place; a second run finds nothing to swap.
@@ -57,8 +58,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl fl
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
 	$(ORFS) do-route
 
+# ECO
+# The last setup and hold misses of the routed database are mended by swapping cells between
+# flavours of one layout, so no wire moves. The stage writes over 5_route.odb, which finish
+# reads, and keeps the routed database as 5_route_before_eco.odb.
+$(FLOW_RESULTS)/5_4_eco.done: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^ECO done: " $(FLOW_LOGS)/5_4_eco.log
+	touch $@
+
 # do-finish writes the database, DEF, netlist and SPEF; do-gds streams the GDS from the DEF.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.done
 	$(ORFS) do-finish do-gds
 
 # Any ORFS target or step, for example 'make orfs-do-2_4_floorplan_pdn'

@@ -1,0 +1,193 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LLE_FLOW)/setup.tcl
+set start_time [clock seconds]
+
+# ROUTED DATABASE
+# The stage writes its result over 5_route.odb, which finish reads, and keeps the routed database
+# beside it. A 5_route.odb that this stage wrote itself is known by the checksum kept with it, and
+# a second run then starts again from the kept copy.
+set routed_db $::env(RESULTS_DIR)/5_route.odb
+set before_db $::env(RESULTS_DIR)/5_route_before_eco.odb
+set checksum_file $::env(RESULTS_DIR)/5_route_eco.sha1
+
+proc file_checksum {path} {
+  return [lindex [exec sha1sum $path] 0]
+}
+
+set own_result 0
+if {[file exists $before_db] && [file exists $checksum_file]} {
+  set stream [open $checksum_file]
+  set own_result [expr {[string trim [read $stream]] eq [file_checksum $routed_db]}]
+  close $stream
+}
+if {!$own_result} {
+  file copy -force $routed_db $before_db
+}
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $before_db
+source $::env(LAYER_PARASITICS_FILE)
+set block [lle_block]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(LLE_FUNC_SDC)
+
+proc report_eco_timing {when} {
+  puts [format "ECO %s: setup WNS %.1f ps TNS %.1f ps at WC, hold WNS %.1f ps TNS %.1f ps at BC" $when \
+    [worst_slack -max -corner WC] [total_negative_slack -max -corner WC] \
+    [worst_slack -min -corner BC] [total_negative_slack -min -corner BC]]
+}
+
+report_eco_timing before
+report_checks -path_delay max -corner WC -group_path_count 5 -format end
+report_checks -path_delay min -corner BC -group_path_count 5 -format end
+
+set masters_before [dict create]
+foreach instance [$block getInsts] {
+  dict set masters_before [$instance getName] [[$instance getMaster] getName]
+}
+
+# FLAVOURS
+# The L, R and SL flavours of a cell share its layout, so a swap between them leaves every wire
+# in place. A swap is kept only where outline and pin shapes match.
+proc same_layout {master other} {
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    set twin [$other findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set twin_box [$twin getBBox]
+    if {[$box xMin] != [$twin_box xMin] || [$box yMin] != [$twin_box yMin] ||
+        [$box xMax] != [$twin_box xMax] || [$box yMax] != [$twin_box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc flavour_master {master flavour} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base]} {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+}
+
+# The resizer's swap move also changes drive strength where it finds a faster cell so. Such a
+# cell goes back to its own size in the new flavour, or to its old master if none matches.
+proc restore_layouts {} {
+  set restored 0
+  foreach instance [[lle_block] getInsts] {
+    set old [[ord::get_db] findMaster [dict get $::masters_before [$instance getName]]]
+    set new [$instance getMaster]
+    if {$old eq $new || [same_layout $old $new]} continue
+    set target $old
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$new getName] -> flavour]} {
+      set twin [flavour_master $old $flavour]
+      if {$twin ne "NULL" && [same_layout $old $twin]} {
+        set target $twin
+      }
+    }
+    $instance swapMaster $target
+    incr restored
+  }
+  return $restored
+}
+
+# SETUP
+# The resizer's swaps call back into the global router, which needs its incremental state. Its
+# routing is never finished or used.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
+  set restored [restore_layouts]
+  puts "ECO setup round $round: $restored swaps taken back to their own size"
+  if {$restored == 0} break
+}
+report_eco_timing "after setup"
+
+# HOLD
+# A hold miss is mended by moving cells of its path to a slower flavour, SL to L and L to R,
+# from the endpoint back. A move is kept where hold improves and setup at WC stays at 5 ps or
+# above its value before the move, whichever is lower.
+set slower [dict create SL L L R]
+set hold_swaps 0
+set hold_trials 0
+set hold_paths {}
+foreach path_end [find_timing_paths -path_delay min -corner BC -slack_max 0.0 \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set drivers {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+  }
+  lappend hold_paths $drivers
+}
+
+foreach drivers $hold_paths {
+  if {[worst_slack -min -corner BC] >= 0.0} break
+  foreach name $drivers {
+    set instance [$block findInst $name]
+    set master [$instance getMaster]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} continue
+    if {![dict exists $slower $flavour]} continue
+    set twin [flavour_master $master [dict get $slower $flavour]]
+    if {$twin eq "NULL" || ![same_layout $master $twin]} continue
+
+    set hold_before [total_negative_slack -min -corner BC]
+    set setup_before [worst_slack -max -corner WC]
+    $instance swapMaster $twin
+    incr hold_trials
+    if {[total_negative_slack -min -corner BC] > $hold_before &&
+        [worst_slack -max -corner WC] >= min(5.0, $setup_before)} {
+      incr hold_swaps
+    } else {
+      $instance swapMaster $master
+    }
+  }
+}
+puts "ECO hold: $hold_swaps of $hold_trials swaps kept"
+report_eco_timing after
+report_checks -path_delay max -corner WC -group_path_count 5 -format end
+report_checks -path_delay min -corner BC -group_path_count 5 -format end
+
+# SWAPS
+set swaps 0
+set unmatched 0
+foreach instance [$block getInsts] {
+  set old [dict get $masters_before [$instance getName]]
+  set new [[$instance getMaster] getName]
+  if {$old eq $new} continue
+  incr swaps
+  if {![same_layout [[ord::get_db] findMaster $old] [$instance getMaster]]} {
+    incr unmatched
+  }
+  puts "ECO swap [$instance getName]: $old to $new"
+}
+if {$unmatched} {
+  utl::error FLW 944 "$unmatched swapped cells differ in layout from their old master"
+}
+
+write_db $routed_db
+set stream [open $checksum_file w]
+puts $stream [file_checksum $routed_db]
+close $stream
+
+puts [format "ECO done: setup WNS %.1f ps at WC, hold WNS %.1f ps at BC, %d cells swapped, %d s" \
+  [worst_slack -max -corner WC] [worst_slack -min -corner BC] $swaps [expr {[clock seconds] - $start_time}]]
