@@ -609,6 +609,11 @@ Clock trees
   own at the pin, fed from the net two levels above the nearest leaf buffer, so that it stands
   about one buffer stage ahead of the registers and covers part of the macros' 50 ps hold. Hung
   straight on leaf nets, the pins came up to 99 ps late with 190 ps of slew.
+- The registers behind each capture FIFO clock gate spread over about 100 um. After the tree is
+  built, a gate whose registers arrive more than 10 ps after the clock's mean takes its clock from
+  the net above its driver, and a leaf net whose registers span more than 60 um is cut in groups
+  of 40 um, each with a copy of the leaf buffer fed from the same net. Without this the capture
+  registers set an insertion of 358 ps and a skew of 98 ps in a trial tree.
 - The registers on port paths (``tx_out`` at the west edge, ``capture_if`` at the east edge) are
   the leaves farthest from the root. Sign-off holds them within 5% of the period (47 ps) of the
   clock's mean arrival at every corner, and we budget 40 ps.
@@ -652,6 +657,10 @@ elastic buffers would put ``core_clk`` across every boundary.
 - ``make signoff`` rebuilds from a clean checkout to GDS and runs the whole command and the
   project's own scripts. The design is signed off when one such run gives SIGNOFF PASS and those
   scripts pass.
+- The flow repairs timing after the tree and at global route with 55 ps of setup and 15 ps of
+  hold margin. After detailed routing, ``flow/eco.tcl`` extracts the layout and mends what is
+  left by swapping cells between the L, R and SL flavours, which share one layout, so that no
+  wire moves. A swap is kept only where outline and pin shapes match.
 - The command's clock figures are a mean latency over registers alone. The project's own scripts
   measure the largest insertion and the skew per domain with macro clock pins included, and the
   port-group offset from the mean, at every corner.

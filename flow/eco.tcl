@@ -122,45 +122,59 @@ for {set round 1} {$round <= 3} {incr round} {
 report_eco_timing "after setup"
 
 # HOLD
-# A hold miss is mended by moving cells of its path to a slower flavour, SL to L and L to R,
-# from the endpoint back. A move is kept where hold improves and setup at WC stays at 5 ps or
-# above its value before the move, whichever is lower.
+# A hold miss is mended by moving cells of its data path to a slower flavour, SL to L and L to R,
+# from the endpoint back. Where the data path has no slower flavour left, the buffers of the
+# launch clock path are tried next, from the launch register up. A move is kept where hold
+# improves and setup at WC stays at 5 ps or above its value before the move, whichever is lower.
 set slower [dict create SL L L R]
 set hold_swaps 0
 set hold_trials 0
-set hold_paths {}
+set data_drivers {}
+set clock_drivers {}
 foreach path_end [find_timing_paths -path_delay min -corner BC -slack_max 0.0 \
     -group_path_count 200 -endpoint_path_count 1] {
+  # A path's pins run from the endpoint back, and the launch clock pin ends the data path.
   set drivers {}
-  foreach pin [lreverse [[$path_end path] pins]] {
-    if {[get_property $pin direction] eq "output"} {
-      lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  set launch_clock 0
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] eq "input" &&
+        [get_property $pin lib_pin_name] in {CLK clk rclk wclk}} {
+      set launch_clock 1
+    }
+    if {[get_property $pin direction] ne "output"} continue
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {$launch_clock} {
+      lappend clock_drivers $name
+    } else {
+      lappend data_drivers $name
     }
   }
-  lappend hold_paths $drivers
 }
 
-foreach drivers $hold_paths {
-  if {[worst_slack -min -corner BC] >= 0.0} break
-  foreach name $drivers {
-    set instance [$block findInst $name]
-    set master [$instance getMaster]
-    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} continue
-    if {![dict exists $slower $flavour]} continue
-    set twin [flavour_master $master [dict get $slower $flavour]]
-    if {$twin eq "NULL" || ![same_layout $master $twin]} continue
+proc try_slower {name} {
+  set instance [[lle_block] findInst $name]
+  set master [$instance getMaster]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { return }
+  if {![dict exists $::slower $flavour]} { return }
+  set twin [flavour_master $master [dict get $::slower $flavour]]
+  if {$twin eq "NULL" || ![same_layout $master $twin]} { return }
 
-    set hold_before [total_negative_slack -min -corner BC]
-    set setup_before [worst_slack -max -corner WC]
-    $instance swapMaster $twin
-    incr hold_trials
-    if {[total_negative_slack -min -corner BC] > $hold_before &&
-        [worst_slack -max -corner WC] >= min(5.0, $setup_before)} {
-      incr hold_swaps
-    } else {
-      $instance swapMaster $master
-    }
+  set hold_before [total_negative_slack -min -corner BC]
+  set setup_before [worst_slack -max -corner WC]
+  $instance swapMaster $twin
+  incr ::hold_trials
+  if {[total_negative_slack -min -corner BC] > $hold_before &&
+      [worst_slack -max -corner WC] >= min(5.0, $setup_before)} {
+    incr ::hold_swaps
+    puts "ECO hold swap $name: [$master getName] to [$twin getName]"
+  } else {
+    $instance swapMaster $master
   }
+}
+
+foreach name [concat $data_drivers $clock_drivers] {
+  if {[worst_slack -min -corner BC] >= 0.0} break
+  try_slower $name
 }
 puts "ECO hold: $hold_swaps of $hold_trials swaps kept"
 report_eco_timing after
