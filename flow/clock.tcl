@@ -79,6 +79,17 @@ proc tree_cell_input {iterm} {
                 ([string match ICG* $master] && $pin eq "CLK")}]
 }
 
+# The tree builder balances a leaf with a buffer whose output drives nothing. It stays on the
+# leaf net and does not make the net a branch.
+proc dummy_load {instance} {
+  foreach iterm [$instance getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Nets of every clock's tree, through buffers, inverters and clock gates
 proc clock_tree_nets {} {
   set seen [dict create]
@@ -129,6 +140,7 @@ foreach net [clock_tree_nets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[tree_cell_input $iterm]} {
+      if {[dummy_load [$iterm getInst]]} continue
       set sinks {}
       break
     }
