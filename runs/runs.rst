@@ -61,3 +61,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - not run
      - not read
+   * - ``second_pass``
+     - 86c2848
+     - GDS and sign-off (extracted, SS/TT/FF)
+     - -11.2 (core_clk, func, SS)
+     - -19.4 (4 endpoints)
+     - -0.1 (FF, 1 endpoint)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,639 (54.7%)
