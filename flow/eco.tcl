@@ -3,39 +3,19 @@ source $::env(LLE_FLOW)/setup.tcl
 set start_time [clock seconds]
 
 # ROUTED DATABASE
-# The stage writes its result over 5_route.odb, which finish reads, and keeps the routed database
-# beside it. A 5_route.odb that this stage wrote itself is known by the checksum kept with it, and
-# a second run then starts again from the kept copy.
-set routed_db $::env(RESULTS_DIR)/5_route.odb
-set before_db $::env(RESULTS_DIR)/5_route_before_eco.odb
-set checksum_file $::env(RESULTS_DIR)/5_route_eco.sha1
-
-proc file_checksum {path} {
-  return [lindex [exec sha1sum $path] 0]
-}
-
-set own_result 0
-if {[file exists $before_db] && [file exists $checksum_file]} {
-  set stream [open $checksum_file]
-  set own_result [expr {[string trim [read $stream]] eq [file_checksum $routed_db]}]
-  close $stream
-}
-if {!$own_result} {
-  file copy -force $routed_db $before_db
-}
-
+# The stage reads the routed and filled database that do-route copies to 5_route.odb, and writes
+# only a list of swaps. flow/eco_apply.tcl makes them on a fresh copy of that database.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $before_db
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [lle_block]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+# flow/extract.tcl extracts the layout in a session of its own. In run third_pass a database
+# written after extraction in the same session had 32,324 routing violations and 7 open nets,
+# where the router had left none.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # Port budgets count from the built tree's mean arrival.
@@ -182,26 +162,22 @@ report_checks -path_delay max -corner WC -group_path_count 5 -format end
 report_checks -path_delay min -corner BC -group_path_count 5 -format end
 
 # SWAPS
-set swaps 0
-set unmatched 0
+# In run third_pass a database written by this session had lost the wires of a net whose cell
+# the resizer had tried, so the session writes only the list of swaps.
+set swaps {}
 foreach instance [$block getInsts] {
   set old [dict get $masters_before [$instance getName]]
   set new [[$instance getMaster] getName]
   if {$old eq $new} continue
-  incr swaps
-  if {![same_layout [[ord::get_db] findMaster $old] [$instance getMaster]]} {
-    incr unmatched
-  }
+  lappend swaps [list [$instance getName] $old $new]
   puts "ECO swap [$instance getName]: $old to $new"
 }
-if {$unmatched} {
-  utl::error FLW 944 "$unmatched swapped cells differ in layout from their old master"
+set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $stream $swap
 }
-
-write_db $routed_db
-set stream [open $checksum_file w]
-puts $stream [file_checksum $routed_db]
 close $stream
 
-puts [format "ECO done: setup WNS %.1f ps at WC, hold WNS %.1f ps at BC, %d cells swapped, %d s" \
-  [worst_slack -max -corner WC] [worst_slack -min -corner BC] $swaps [expr {[clock seconds] - $start_time}]]
+puts [format "ECO list: setup WNS %.1f ps at WC, hold WNS %.1f ps at BC, %d swaps, %d s" \
+  [worst_slack -max -corner WC] [worst_slack -min -corner BC] [llength $swaps] \
+  [expr {[clock seconds] - $start_time}]]

@@ -60,11 +60,17 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
 
 # ECO
 # The last setup and hold misses of the routed database are mended by swapping cells between
-# flavours of one layout, so no wire moves. The stage writes over 5_route.odb, which finish
-# reads, and keeps the routed database as 5_route_before_eco.odb.
-$(FLOW_RESULTS)/5_4_eco.done: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+# flavours of one layout, so no wire moves. Extraction, the choice of swaps and the swaps each
+# run in a session of their own on the routed 5_3_fillcell.odb, and the last writes over
+# 5_route.odb, which finish reads.
+$(FLOW_RESULTS)/5_4_eco.done: $(FLOW_RESULTS)/5_route.odb flow/extract.tcl flow/eco.tcl \
+  flow/eco_apply.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	grep -q "^Extraction done: " $(FLOW_LOGS)/5_4_extract.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^ECO done: " $(FLOW_LOGS)/5_4_eco.log
+	grep -q "^ECO list: " $(FLOW_LOGS)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	grep -q "^ECO done: " $(FLOW_LOGS)/5_4_eco_apply.log
 	touch $@
 
 # do-finish writes the database, DEF, netlist and SPEF; do-gds streams the GDS from the DEF.
