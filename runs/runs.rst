@@ -70,3 +70,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,639 (54.7%)
+   * - ``third_pass``
+     - 86c2848
+     - GDS and sign-off; the ECO damaged the routing
+     - -28.6 (core_clk, SS, before the ECO)
+     - -55.1
+     - +1.7 (BC, before the ECO)
+     - 0
+     - 32,324 router violations after the ECO
+     - not recorded
