@@ -612,8 +612,10 @@ Clock trees
 - The registers behind each capture FIFO clock gate spread over about 100 um. After the tree is
   built, a gate whose registers arrive more than 10 ps after the clock's mean takes its clock from
   the net above its driver, and a leaf net whose registers span more than 60 um is cut in groups
-  of 40 um, each with a copy of the leaf buffer fed from the same net. Without this the capture
-  registers set an insertion of 358 ps and a skew of 98 ps in a trial tree.
+  of 40 um, each with a copy of the leaf buffer fed from the same net. In a trial tree this took
+  insertion from 358 to 339 ps and skew from 98 to 81 ps with placement parasitics. Routed, the
+  moved gates' registers came out up to 46 ps earlier than estimated, and skew stayed near
+  100 ps, so this step still needs a routed measure of its own.
 - The registers on port paths (``tx_out`` at the west edge, ``capture_if`` at the east edge) are
   the leaves farthest from the root. Sign-off holds them within 5% of the period (47 ps) of the
   clock's mean arrival at every corner, and we budget 40 ps.
@@ -658,9 +660,12 @@ elastic buffers would put ``core_clk`` across every boundary.
   project's own scripts. The design is signed off when one such run gives SIGNOFF PASS and those
   scripts pass.
 - The flow repairs timing after the tree and at global route with 55 ps of setup and 15 ps of
-  hold margin. After detailed routing, ``flow/eco.tcl`` extracts the layout and mends what is
-  left by swapping cells between the L, R and SL flavours, which share one layout, so that no
-  wire moves. A swap is kept only where outline and pin shapes match.
+  hold margin. After detailed routing, the ECO stage mends what is left by swapping cells
+  between the L, R and SL flavours, which share one layout, so that no wire moves. Extraction
+  (``flow/extract.tcl``), the choice of swaps (``flow/eco.tcl``) and the swaps themselves
+  (``flow/eco_apply.tcl``) each run in a session of their own, since a database written after
+  extraction or after the resizer's trials had lost routed wires. A swap is made only where
+  outline and pin shapes match.
 - The command's clock figures are a mean latency over registers alone. The project's own scripts
   measure the largest insertion and the skew per domain with macro clock pins included, and the
   port-group offset from the mean, at every corner.
