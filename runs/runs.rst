@@ -79,3 +79,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 32,324 router violations after the ECO
      - not recorded
+   * - ``fourth_pass``
+     - 86c2848
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +7.0 (core_clk, func, SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,694 (54.8%)
