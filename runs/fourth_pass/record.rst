@@ -9,7 +9,8 @@ Only ``flow/eco.tcl``, ``flow/extract.tcl``, ``flow/eco_apply.tcl``, the ECO rul
 is that of d5f5c14. The flow took 2 hours to GDS on a machine shared with two other runs; detailed
 routing took 58 minutes and peaked at 30.0 GB. The sign-off figures come from
 ``signoff run --record`` at commit a87c522 on this layout, after the pending rows that this pass
-closed were taken out.
+closed were taken out. That run ends SIGNOFF OPEN with 26 checks passed and one open,
+``electrical``.
 
 .. image:: layout.png
    :width: 300

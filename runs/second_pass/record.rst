@@ -39,7 +39,7 @@ The clock trees got worse. ``core_clk`` skew with the macros is 97.0 ps at SS an
 against 80 ps. The latest registers sit behind capture FIFO clock gates, at 332.5 ps, and the
 earliest pin is an elastic-buffer macro's read clock at 235.6 ps, 51 ps ahead of the mean. The
 clock slew miss moved from the capture output gate to the leaf of FIFO entry 4, which carries 11
-registers over 114 um and reads 72.4 ps at TT. ``third_pass`` carries the fixes for both.
+registers over 114 um and reads 72.4 ps at TT. ``third_pass`` and ``fourth_pass`` try fixes for both.
 
 Report lines
 ------------
