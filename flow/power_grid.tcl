@@ -45,9 +45,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
 # A strap pair on each side of every reserved stripe, one over the elastic-buffer macros at the
 # west edge and one at the east edge. With one pair midway between stripes, the lane strip west of
 # the first pair dropped 18.9% (run first_pass).
+# An offset places the first strap's centre, not its edge. Taken as the edge in runs first_pass
+# to fourth_pass, it moved each pair half a strap west, so the VSS strap east of every stripe
+# overlapped the stripe and pdngen left it out.
 set strap_clearance 0.2
-set west_of_stripe [expr {$die_left + $reserved_pitch / 3.0 - $strap_clearance - $pair_width - $core_left}]
-set east_of_stripe [expr {$die_left + 2.0 * $reserved_pitch / 3.0 + $strap_clearance - $core_left}]
+set west_of_stripe [expr {$die_left + $reserved_pitch / 3.0 - $strap_clearance - $pair_width + $strap_width / 2.0 - $core_left}]
+set east_of_stripe [expr {$die_left + 2.0 * $reserved_pitch / 3.0 + $strap_clearance + $strap_width / 2.0 - $core_left}]
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
   -pitch $reserved_pitch -offset $west_of_stripe -number_of_straps $reserved_stripes
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
