@@ -73,6 +73,11 @@ export POST_CTS_TCL = $(LLE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 55
 
+# In run fourth_pass the global-route estimate gave a 101 um scan hop 281 ps of slew and sign-off
+# 337 ps, over Liberty's 320. repair_design at placement and global route keeps 20% clear.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

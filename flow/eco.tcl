@@ -131,6 +131,22 @@ foreach path_end [find_timing_paths -path_delay min -corner BC -slack_max 0.0 \
   }
 }
 
+# A slower flavour drives less, so a swap is kept only while every load of the cell stays
+# 10% under Liberty's 320 ps slew limit.
+proc loads_slew_clear {instance} {
+  foreach iterm [$instance getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 288.0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc try_slower {name} {
   set instance [[lle_block] findInst $name]
   set master [$instance getMaster]
@@ -144,7 +160,7 @@ proc try_slower {name} {
   $instance swapMaster $twin
   incr ::hold_trials
   if {[total_negative_slack -min -corner BC] > $hold_before &&
-      [worst_slack -max -corner WC] >= min(5.0, $setup_before)} {
+      [worst_slack -max -corner WC] >= min(5.0, $setup_before) && [loads_slew_clear $instance]} {
     incr ::hold_swaps
     puts "ECO hold swap $name: [$master getName] to [$twin getName]"
   } else {
