@@ -62,6 +62,10 @@ if {[info exists ::env(LLE_SESSION)]} {
   if {$parasitics eq "placement"} {
     source $root/flow/parasitics.tcl
     estimate_parasitics -placement
+  } elseif {$parasitics eq "global_route"} {
+    # The global router's guides are kept in the database after 5_1_grt
+    source $root/flow/parasitics.tcl
+    estimate_parasitics -global_routing
   } else {
     read_spef $parasitics
   }
