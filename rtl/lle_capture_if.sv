@@ -23,10 +23,12 @@ module lle_capture_if (
   localparam int DEPTH = 16;
   localparam int FLIT_WORDS = 8;
   localparam int ENTRY_BITS = 265;
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = 256 / SLICE_BITS;
+  localparam int CONTROL_SLICE = 1;
 
   logic [ENTRY_BITS-1:0] incoming;
-  logic [ENTRY_BITS-1:0] entry [DEPTH];
-  logic [DEPTH-1:0]      entry_clock;
+  wire  [ENTRY_BITS-1:0] entry [DEPTH];
   logic [DEPTH-1:0]      entry_write;
   logic [ENTRY_BITS-1:0] head;
   logic [3:0]            write_pointer;
@@ -124,23 +126,42 @@ module lle_capture_if (
   // The entry at the write pointer takes every accepted word, also one that bypasses to the
   // output, because cap_ready must stay out of the clock-gate enables. The pointer moves only on
   // a push, and an accepted word always finds its entry free, so a bypassed word is overwritten.
+  //
+  // Each entry has one clock gate per 64-bit slice of the word. The slice's registers sit by
+  // their cap_data pins, a quarter of the east edge, so each gated net stays short. The last and
+  // status bits, whose pins are at the edge's centre, go with the slice of bits 127 to 64.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign entry_write[i] = accept && (write_pointer == 4'(i));
 
-    lle_clock_gate u_gate (
-      .clock       (clock),
-      .enable      (entry_write[i]),
-      .scan_en     (scan_en),
-      .gated_clock (entry_clock[i])
-    );
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW = s * SLICE_BITS;
 
-    logic [ENTRY_BITS-1:0] value;
+      logic slice_clock;
+      logic [SLICE_BITS-1:0] value;
 
-    always_ff @(posedge entry_clock[i]) begin
-      value <= incoming;
+      lle_clock_gate u_gate (
+        .clock       (clock),
+        .enable      (entry_write[i]),
+        .scan_en     (scan_en),
+        .gated_clock (slice_clock)
+      );
+
+      always_ff @(posedge slice_clock) begin
+        value <= incoming[LOW +: SLICE_BITS];
+      end
+
+      assign entry[i][LOW +: SLICE_BITS] = value;
+
+      if (s == CONTROL_SLICE) begin : g_control
+        logic [ENTRY_BITS-257:0] control;
+
+        always_ff @(posedge slice_clock) begin
+          control <= incoming[ENTRY_BITS-1:256];
+        end
+
+        assign entry[i][ENTRY_BITS-1:256] = control;
+      end
     end
-
-    assign entry[i] = value;
   end
 
   // HEAD SELECT
