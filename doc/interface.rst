@@ -197,10 +197,26 @@ CRC
 ~~~
 
 The CRC is 64 bits with polynomial ``0x42F0E1EBA9EA3693`` (x^64 + x^62 + x^57 + ... + x + 1, the
-ECMA-182 polynomial), not reflected. A 64-bit register starts at all ones. The flit is fed one bit at
-a time, word 0 first and within a word bit 0 first, with bytes 242 to 255 taken as zero. For each
-bit ``m``: ``feedback = crc[63] ^ m``, then ``crc = (crc << 1) ^ (feedback ? POLY : 0)``. After
-2048 bits the register is the CRC, and bit ``k`` of the CRC is bit ``144+k`` of word 7.
+ECMA-182 polynomial), not reflected. A 64-bit register starts at all ones. The message is bytes 0 to
+241, the TLP area and the DLP, 1,936 bits. It is fed one bit at a time, word 0 first and within a
+word bit 0 first. For each bit ``m``: ``feedback = crc[63] ^ m``, then
+``crc = (crc << 1) ^ (feedback ? POLY : 0)``. After the 1,936 bits the register is the CRC.
+
+The CRC field is sent in the order of the division. Register bit 63 is flit bit 1936 (bit 144 of
+word 7), and register bit ``63-k`` is bit ``144+k`` of word 7. So the field continues the message.
+
+- Fed on through the 64 field bits by the same rule, the register of a good flit ends at zero.
+  Bits 0 to 1999 of a good flit form a codeword.
+- The all-ones start is the same as a division from zero with bits 0 to 63 inverted. It makes the
+  all-zero flit fail. It does not change which errors are detected, since two good flits still
+  differ in bits 0 to 1999 by a multiple of the polynomial.
+- The CRC alone detects every burst of 64 bits or less that touches bits 0 to 1999, including the
+  bursts that run from the DLP into the CRC field. A 65-bit burst equal to the polynomial is missed.
+- The CRC does not cover the FEC bytes. A burst that lies wholly in bits 2000 to 2047 changes only
+  the received FEC bits, so the FEC check sees it.
+
+By "every burst of 64 bits or less anywhere in the flit" we mean this split: the CRC check flags
+every such burst that touches bits 0 to 1999, and the FEC check flags the rest.
 
 FEC
 ~~~
@@ -214,7 +230,8 @@ rule as the CRC (``feedback = fec[15] ^ m``). Interleave ``i`` is bits ``[208+16
 word 7.
 
 The receiver computes both codes over the received flit in the same way. A CRC mismatch is a CRC
-error. A nonzero FEC syndrome (the computed check bits differ from the received ones) is an FEC
+error. Feeding the received CRC field on after the message and testing the register for zero is the
+same check. A nonzero FEC syndrome (the computed check bits differ from the received ones) is an FEC
 error. FEC is checked, never corrected.
 
 Both codes are linear over GF(2), so a change of the DLP's dynamic part changes the CRC and FEC by

@@ -531,7 +531,8 @@ short, a flit is eight 256-bit words with 236 bytes of TLP, 6 bytes of DLP, 8 by
 bytes of FEC, the DLP in word 7, and bits ``[64N+63:64N]`` of every word on lane ``N``.
 
 - CRC: 64 bits, polynomial ``0x42F0E1EBA9EA3693`` (the ECMA-182 polynomial), not reflected, start
-  value all ones, over the whole flit with the check bytes taken as zero.
+  value all ones, over the TLP area and DLP. The field is sent in the order of the division, so the
+  CRC alone detects every burst of up to 64 bits in the flit's first 2,000 bits.
 - FEC: three interleaved 16-bit cyclic codes with generator ``0x1021`` (x^16 + x^12 + x^5 + 1),
   checked and never corrected.
 - Both codes are linear, so the transmitter stores flits with the dynamic DLP zero and adds the

@@ -92,6 +92,8 @@ package lle_pkg;
 
   // Check bits of a transmitted flit from the codes after word 5, word 6 and the static DLP.
   // Input vector {static[8:0], word6[255:0], fec[47:0], crc[63:0]}, output {fec[47:0], crc[63:0]}.
+  // The CRC takes word 7 up to the DLP only. Its output is the field as sent, register bit 63
+  // in field bit 0, so that the field continues the division.
   typedef logic [112*377-1:0] check_matrix_t;
 
   function automatic check_matrix_t check_matrix();
@@ -125,7 +127,7 @@ package lle_pkg;
     end
 
     // word 7 CRC, static DLP only
-    for (int m = 0; m < 256; m++) begin
+    for (int m = 0; m < CRC_LOW; m++) begin
       data = '0;
       if (m >= DLP_LOW && m < DLP_LOW + 9) begin
         data = unit(368 + m - DLP_LOW);
@@ -144,7 +146,7 @@ package lle_pkg;
         data = unit(368 + m - DLP_LOW);
       end
       if (m >= CRC_LOW && m < CRC_LOW + 64) begin
-        data = crc[m-CRC_LOW];
+        data = crc[63-(m-CRC_LOW)];
       end
       low = 16 * ((m / 8) % 3);
       feedback = fec[low+15] ^ data;
@@ -155,7 +157,7 @@ package lle_pkg;
     end
 
     for (int j = 0; j < 64; j++) begin
-      rows[377*j +: 377] = crc[j][376:0];
+      rows[377*j +: 377] = crc[63-j][376:0];
     end
     for (int j = 0; j < 48; j++) begin
       rows[377*(64+j) +: 377] = fec[j][376:0];
@@ -164,7 +166,7 @@ package lle_pkg;
   endfunction
 
   // Change of the check bits for a change of the dynamic DLP part, zero initial value.
-  // Input vector dynamic[38:0], output {fec[47:0], crc[63:0]}.
+  // Input vector dynamic[38:0], output {fec[47:0], crc[63:0]}, the CRC as its field is sent.
   typedef logic [112*DYNAMIC_WIDTH-1:0] delta_matrix_t;
 
   function automatic delta_matrix_t delta_matrix();
@@ -182,7 +184,7 @@ package lle_pkg;
     end
 
     // word 7 CRC
-    for (int m = 0; m < 256; m++) begin
+    for (int m = 0; m < CRC_LOW; m++) begin
       data = '0;
       if (m >= DYNAMIC_LOW && m < DYNAMIC_LOW + DYNAMIC_WIDTH) begin
         data[m-DYNAMIC_LOW] = 1'b1;
@@ -201,7 +203,7 @@ package lle_pkg;
         data[m-DYNAMIC_LOW] = 1'b1;
       end
       if (m >= CRC_LOW && m < CRC_LOW + 64) begin
-        data = crc[m-CRC_LOW];
+        data = crc[63-(m-CRC_LOW)];
       end
       low = 16 * ((m / 8) % 3);
       feedback = fec[low+15] ^ data;
@@ -212,7 +214,7 @@ package lle_pkg;
     end
 
     for (int j = 0; j < 64; j++) begin
-      rows[DYNAMIC_WIDTH*j +: DYNAMIC_WIDTH] = crc[j];
+      rows[DYNAMIC_WIDTH*j +: DYNAMIC_WIDTH] = crc[63-j];
     end
     for (int j = 0; j < 48; j++) begin
       rows[DYNAMIC_WIDTH*(64+j) +: DYNAMIC_WIDTH] = fec[j];

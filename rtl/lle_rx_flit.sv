@@ -73,11 +73,12 @@ module lle_rx_flit
   assign terminate = (deskew_flush || deskew_resync) && !word_first;
   assign word_bad = (!word_first && flit_bad) || deskew_parity_error;
 
-  // Word 7 is coded with its CRC bytes zero for the CRC and its FEC bytes zero for the FEC.
-  // The masks take registered flags, one copy for each of the two upper lanes.
-  assign crc_data[CRC_LOW-1:0] = deskew_word[CRC_LOW-1:0];
-  assign crc_data[191:CRC_LOW] = deskew_word[191:CRC_LOW] & {(192-CRC_LOW){!mask_last[0]}};
-  assign crc_data[255:192] = deskew_word[255:192] & {64{!mask_last[1]}};
+  // Word 7 feeds its CRC field as received, which continues the division, so a good flit leaves
+  // the CRC register at zero. The FEC bytes enter both codes as zero and keep it there. The
+  // masks take registered flags, two copies that share the FEC bytes.
+  assign crc_data[FEC_LOW-1:0] = deskew_word[FEC_LOW-1:0];
+  assign crc_data[231:FEC_LOW] = deskew_word[231:FEC_LOW] & {(232-FEC_LOW){!mask_last[0]}};
+  assign crc_data[255:232] = deskew_word[255:232] & {24{!mask_last[1]}};
   assign fec_data[FEC_LOW-1:0] = deskew_word[FEC_LOW-1:0];
   assign fec_data[255:FEC_LOW] = crc_data[255:FEC_LOW];
 
@@ -147,7 +148,7 @@ module lle_rx_flit
       check_last <= take_last;
       check_terminate <= terminate;
       check_bad <= word_bad;
-      check_remainder <= crc_out ^ deskew_word[FEC_LOW-1:CRC_LOW];
+      check_remainder <= crc_out;
       check_syndrome <= fec_out ^ deskew_word[255:FEC_LOW];
       hint <= take_last && deskew_word[DLP_LOW+DLP_NAK_VALID];
     end

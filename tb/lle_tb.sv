@@ -388,6 +388,7 @@ module lle_tb;
   localparam int CORRUPT_DATA = 1;
   localparam int CORRUPT_CRC = 2;
   localparam int CORRUPT_FEC = 3;
+  localparam int CORRUPT_BURST = 4;
   localparam int ACK_NOW = 0;
   localparam int ACK_BOUND = 1;
   localparam int ACK_FROZEN = 2;
@@ -418,6 +419,7 @@ module lle_tb;
   bit dev_fec_ok [DEV_MAX];
   bit dev_nak_outside [DEV_MAX];
   bit dev_align_inside [DEV_MAX];
+  bit dev_burst [DEV_MAX];
   longint dev_slot0 [DEV_MAX];
   longint dev_slot7 [DEV_MAX];
   longint dev_t7_first [DEV_MAX];
@@ -450,6 +452,7 @@ module lle_tb;
   int dev_seq_stop = -1;
   int dev_corrupt_abs = -1;
   bit dev_corrupt_next_nak = 1'b0;
+  flit_t dev_burst_mask = '0;
   int dev_insert_align_flit = -1;
   int dev_new_count = 0;
   int dev_oldest = 0;
@@ -545,6 +548,7 @@ module lle_tb;
     dev_abs[f] = number;
     dev_nak_outside[f] = request.nak_outside;
     dev_align_inside[f] = 1'b0;
+    dev_burst[f] = 1'b0;
     dev_cur = f;
     dev_cur_word = 0;
     dev_cur_base = base;
@@ -706,6 +710,13 @@ module lle_tb;
       dev_corrupt_next_nak = 1'b0;
     end
     flit = flit ^ dev_cur_mask;
+
+    // a burst in word 7 with the FEC made good again, so that only the CRC sees it
+    if (request.corrupt == CORRUPT_BURST) begin
+      flit = flit ^ dev_burst_mask;
+      flit[FEC_BIT +: 48] = flit_fec(flit);
+      dev_burst[f] = 1'b1;
+    end
     dev_flit[f] = flit;
     dev_crc_ok[f] = crc_good(flit);
     dev_fec_ok[f] = fec_good(flit);
@@ -1307,6 +1318,9 @@ module lle_tb;
         sb_lost++;
       end
     end
+    if (dev_burst[found] && (status[1:0] != 2'b01 || status[4]))
+      fail($sformatf("device flit %0d with a burst in flit bits %0d to %0d and a good FEC captured with cap_status %h; the CRC alone must flag it",
+                     found, DLP_BIT, DLP_BIT + 63, status));
     expected = model_receive(found);
     expected[6] = dropped;
     mask = (dev_crc_ok[found] && dev_fec_ok[found]) ? 8'hFF : 8'hDF;
@@ -1662,6 +1676,7 @@ module lle_tb;
                  && (int'(header[23:20]) == ring_wait_command + 8
                      || (ring_wait_command != 1 && ring_wait_command != 2))) begin
       ring_answered = 1'b1;
+      station_request_edge = -1;
       ring_answer_header = header;
       ring_answer_data = data;
     end else begin
@@ -1768,6 +1783,84 @@ module lle_tb;
     if (longint'(value) < low || longint'(value) > high)
       fail($sformatf("%s (address %h) reads %0d, expected %0d to %0d", what, address, value, low, high));
   endtask
+
+  // PREMISES OF THE COVERAGE EXCLUSIONS
+  // The ring station's acknowledge check in WAIT_CORE is excluded because the ring master keeps one
+  // request outstanding to this station. A request is open from its header on ring_in until its
+  // response leaves ring_out, or until a ring reset of the minimum 4 ring cycles abandons it.
+  longint station_request_edge = -1;
+  int station_requests = 0;
+  bit ring_in_header_next = 1'b1;
+  int ring_high_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_high_edges = 0;
+      ring_in_header_next = 1'b1;
+      if (ring_low_edges >= 3)
+        station_request_edge = -1;
+    end else begin
+      ring_high_edges++;
+
+      // words from the third edge after the release on
+      if (ring_high_edges >= 3 && ring_in_valid) begin
+        if (ring_in_header_next && ring_in_data[31:24] == 8'd0
+            && (ring_in_data[23:20] == 4'd1 || ring_in_data[23:20] == 4'd2)) begin
+          if (station_request_edge >= 0)
+            fail($sformatf("ring request %h for this station at ring edge %0d while the one from edge %0d is unanswered",
+                           ring_in_data, ring_cycle, station_request_edge));
+          station_request_edge = ring_cycle;
+          station_requests++;
+        end
+        ring_in_header_next = !ring_in_header_next;
+      end
+    end
+  end
+
+  // The deskew hold clamp is excluded because a hold ends in a match after about the lane skew.
+  // Every alignment word that reaches all four lanes must do so within the specified 16 ns.
+  localparam longint SKEW_LIMIT_PS = 16000;
+  longint align_first_ps [longint];
+  longint align_last_ps [longint];
+  bit [3:0] align_lanes [longint];
+  int align_checked = 0;
+
+  function automatic void align_seen_at(input int lane_number, input longint slot, input longint moment);
+    if (!align_lanes.exists(slot)) begin
+      align_first_ps[slot] = moment;
+      align_last_ps[slot] = moment;
+      align_lanes[slot] = '0;
+    end
+    if (moment < align_first_ps[slot])
+      align_first_ps[slot] = moment;
+    if (moment > align_last_ps[slot])
+      align_last_ps[slot] = moment;
+    align_lanes[slot][lane_number] = 1'b1;
+    if (align_lanes[slot] == 4'hF) begin
+      if (align_last_ps[slot] - align_first_ps[slot] > SKEW_LIMIT_PS)
+        fail($sformatf("alignment word of device slot %0d reached the four lanes over %0d ps, beyond the specified skew of %0d ps",
+                       slot, align_last_ps[slot] - align_first_ps[slot], SKEW_LIMIT_PS));
+      align_checked++;
+      align_first_ps.delete(slot);
+      align_last_ps.delete(slot);
+      align_lanes.delete(slot);
+    end
+
+    // slots that one lane missed
+    if (align_lanes.size() > 64) begin
+      longint oldest;
+      void'(align_lanes.first(oldest));
+      align_first_ps.delete(oldest);
+      align_last_ps.delete(oldest);
+      align_lanes.delete(oldest);
+    end
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : align_monitor
+    always @(posedge lane[n].clock)
+      if (rx_rst_n[n] && lane[n].valid && lane[n].data == ALIGN_WORD)
+        align_seen_at(n, lane_edge_index[n], now_ps());
+  end
 
   // RING PHASE WINDOW
   // Timed requests go out only on ring edges in one narrow phase band against core_clk, chosen so that the
@@ -2205,8 +2298,8 @@ module lle_tb;
       for (int w = 0; w < 8; w++)
         if (flit_words[8*f + w] == {8{32'hDEAD_BEEF}})
           fail($sformatf("flit vector %0d is incomplete", f));
-      if (flit_crc(flit) != flit[CRC_BIT +: 64])
-        fail($sformatf("flit vector %0d: bench CRC %h, reference %h", f, flit_crc(flit), flit[CRC_BIT +: 64]));
+      if (crc_field(flit_crc(flit)) != flit[CRC_BIT +: 64])
+        fail($sformatf("flit vector %0d: bench CRC field %h, reference %h", f, crc_field(flit_crc(flit)), flit[CRC_BIT +: 64]));
       if (flit_fec(flit) != flit[FEC_BIT +: 48])
         fail($sformatf("flit vector %0d: bench FEC %h, reference %h", f, flit_fec(flit), flit[FEC_BIT +: 48]));
     end
@@ -3303,6 +3396,35 @@ module lle_tb;
     wait_device_flit_captured(f, 1000.0);
   endtask
 
+  // one device idle flit with a burst from flit bit 1888, its FEC made good again
+  task automatic crc_burst(input logic [63:0] pattern);
+    dev_request_t request;
+    logic [31:0] crc_before;
+    logic [31:0] fec_before;
+    logic [31:0] crc_after;
+    logic [31:0] fec_after;
+    int model_crc_before;
+    int f;
+    ring_read(CNT_RX_CRC_ERRORS, crc_before);
+    ring_read(CNT_RX_FEC_ERRORS, fec_before);
+    model_crc_before = m_crc;
+    dev_burst_mask = '0;
+    dev_burst_mask[DLP_BIT +: 64] = pattern;
+    request = request_of(REQ_IDLE);
+    request.corrupt = CORRUPT_BURST;
+    f = dev_count + manual_queue.size();
+    device_flit(request);
+    if (dev_crc_ok[f] || !dev_fec_ok[f])
+      fail($sformatf("bench: burst %h from flit bit %0d gives CRC good %0d and FEC good %0d", pattern, DLP_BIT, dev_crc_ok[f], dev_fec_ok[f]));
+    wait_core(20);
+    ring_read(CNT_RX_CRC_ERRORS, crc_after);
+    ring_read(CNT_RX_FEC_ERRORS, fec_after);
+    if (crc_after - crc_before != 32'd1 || fec_after != fec_before || m_crc - model_crc_before != 1)
+      fail($sformatf("burst %h from flit bit %0d: RX_CRC_ERRORS %0d to %0d and RX_FEC_ERRORS %0d to %0d, expected one CRC error only",
+                     pattern, DLP_BIT, crc_before, crc_after, fec_before, fec_after));
+    note($sformatf("burst %h from flit bit %0d flagged by the CRC alone", pattern, DLP_BIT));
+  endtask
+
   task automatic test_errors();
     dev_request_t request;
     int index;
@@ -3471,6 +3593,11 @@ module lle_tb;
     if (m_duplicates < 2)
       fail("duplicate device flits not counted as duplicates");
     wait_accepted(rx_expected + 10, 2000.0, "traffic after duplicates");
+
+    // CRC bursts across the DLP and the CRC field. The 58-bit pattern from flit bit 1888 is one that a
+    // CRC over all 2048 bits with its field bit 0 first would miss.
+    crc_burst(64'h0325_A5F3_E4C6_4D25);
+    crc_burst({1'b1, 62'(random64()), 1'b1});
     quiesce();
     check_receive_counters(0, 0, 0);
     check_transmit_counters(0, naks_ignored, acks_ignored, 1, 0);
@@ -3805,6 +3932,46 @@ module lle_tb;
       if (new_value != expected && !((offset % 2) && new_value == old_value))
         fail($sformatf("address %h reads %h after a ring reset %0d core cycles into a request to it, expected %h",
                        address, new_value, offset, expected));
+    end
+
+    // With short TLPs the transmitter reads the templates in most word slots, so a template write
+    // waits for its macro and the ring reset also falls while the write waits. Template 200 is outside
+    // the range in use.
+    set_control(32'h0);
+    wait_tx_quiet(16, 2000.0);
+    load_templates(1);
+    set_control(CTL_GEN);
+    for (int offset = 0; offset < 48; offset++) begin
+      word_index = 1 + 2 * (offset % 2);
+      address = 16'h1000 + 16'(4 * 200 + word_index);
+      old_value = {1'b0, 30'(random64()), 1'b1};
+      ring_write(address, old_value);
+      data = ~old_value;
+      request_before = ring_request_edge;
+      fork
+        begin
+          logic [31:0] answer;
+          int abandoned;
+          ring_access(1, address, data, -1, answer, abandoned);
+        end
+      join_none
+      while (ring_request_edge == request_before)
+        @(posedge ring_clk);
+      wait_core(offset);
+      #0.1;
+      ring_rst_n = 1'b0;
+      ring_abandon = 1'b1;
+      ring_queue_word.delete();
+      ring_queue_edge.delete();
+      ring_queue_tag.delete();
+      wait_ring(5);
+      #0.3;
+      ring_rst_n = 1'b1;
+      wait_ring(3);
+      ring_read(address, new_value);
+      if (new_value != data && new_value != old_value)
+        fail($sformatf("template word %h reads %h after a ring reset %0d core cycles into a write of %h to it, the old value was %h",
+                       address, new_value, offset, data, old_value));
     end
   endtask
 
@@ -4453,6 +4620,8 @@ module lle_tb;
     if (!failed) begin
       note($sformatf("%0d device flits sent, %0d captured, %0d lost to realignment, %0d dropped; %0d flits of ours",
                      dev_count, sb_captured, sb_lost, m_drops, our_time7.size()));
+      note($sformatf("%0d alignment words within the skew limit, %0d ring requests for this station one at a time",
+                     align_checked, station_requests));
       $display("BENCH PASS");
     end
     $finish;

@@ -39,12 +39,22 @@ package lle_tb_pkg;
     return value;
   endfunction
 
+  // CRC register after the 1936 message bits, bytes 0 to 241
   function automatic logic [63:0] flit_crc(input flit_t flit);
     logic [63:0] crc;
     crc = '1;
-    for (int b = 0; b < 256; b++)
-      crc = crc_step8(crc, (b >= 242) ? 8'd0 : flit[8*b +: 8]);
+    for (int b = 0; b < CRC_BIT / 8; b++)
+      crc = crc_step8(crc, flit[8*b +: 8]);
     return crc;
+  endfunction
+
+  // The field follows the division, register bit 63 first at flit bit 1936, so that the CRC alone
+  // sees every burst of up to 64 bits in flit bits 0 to 1999.
+  function automatic logic [63:0] crc_field(input logic [63:0] crc);
+    logic [63:0] field;
+    for (int k = 0; k < 64; k++)
+      field[k] = crc[63 - k];
+    return field;
   endfunction
 
   function automatic logic [47:0] flit_fec(input flit_t flit);
@@ -63,13 +73,13 @@ package lle_tb_pkg;
   function automatic flit_t seal(input flit_t flit);
     flit_t value;
     value = flit;
-    value[CRC_BIT +: 64] = flit_crc(value);
+    value[CRC_BIT +: 64] = crc_field(flit_crc(value));
     value[FEC_BIT +: 48] = flit_fec(value);
     return value;
   endfunction
 
   function automatic bit crc_good(input flit_t flit);
-    return flit_crc(flit) == flit[CRC_BIT +: 64];
+    return crc_field(flit_crc(flit)) == flit[CRC_BIT +: 64];
   endfunction
 
   function automatic bit fec_good(input flit_t flit);

@@ -145,16 +145,32 @@ def crc_step(crc, message_bit):
 
 
 def crc64(flit):
-    # Bytes 242 to 255 enter the register as zero
-    message = flit & ((1 << CRC_FIRST_BIT) - 1)
+    """Register after the 1936 message bits, bytes 0 to 241."""
     crc = CRC_MASK
-    for bit in range(FLIT_BITS):
-        crc = crc_step(crc, (message >> bit) & 1)
+    for bit in range(CRC_FIRST_BIT):
+        crc = crc_step(crc, (flit >> bit) & 1)
     return crc
 
 
+def crc_field(crc):
+    # Register bit 63 goes first, to flit bit 1936, so the field continues the division
+    field = 0
+    for k in range(CRC_BITS):
+        field |= ((crc >> (CRC_BITS - 1 - k)) & 1) << k
+    return field
+
+
 def get_crc(flit):
+    """CRC field as sent, bit k at flit bit 1936+k."""
     return get_bits(flit, CRC_FIRST_BIT, CRC_BITS)
+
+
+def crc_codeword_register(flit):
+    """Register after flit bits 0 to 1999, zero for a good flit."""
+    crc = CRC_MASK
+    for bit in range(FEC_FIRST_BIT):
+        crc = crc_step(crc, (flit >> bit) & 1)
+    return crc
 
 
 # FEC
@@ -199,7 +215,7 @@ def get_fec(flit):
 
 def encode(flit):
     """Fill in the CRC, then the FEC over the flit with its CRC bytes."""
-    flit = set_bits(flit, CRC_FIRST_BIT, CRC_BITS, crc64(flit))
+    flit = set_bits(flit, CRC_FIRST_BIT, CRC_BITS, crc_field(crc64(flit)))
     flit = set_bits(flit, FEC_FIRST_BIT, FEC_BITS, pack_fec(fec(flit)))
     return flit
 
@@ -217,7 +233,7 @@ class CheckResult:
 
 
 def check(flit):
-    crc_remainder = crc64(flit) ^ get_crc(flit)
+    crc_remainder = crc_field(crc64(flit)) ^ get_crc(flit)
     computed = fec(flit)
     received = get_fec(flit)
     syndrome = [computed[i] ^ received[i] for i in range(FEC_INTERLEAVES)]

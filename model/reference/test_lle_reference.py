@@ -71,7 +71,7 @@ def test_dlp_in_word_7():
 def test_code_fields_in_word_7():
     flit = lle.make_flit(0)
     word = lle.flit_to_words(flit)[7]
-    assert (word >> 144) & ((1 << 64) - 1) == lle.crc64(flit)
+    assert (word >> 144) & ((1 << 64) - 1) == lle.crc_field(lle.crc64(flit))
     fec = lle.fec(flit)
     for interleave in range(3):
         assert (word >> (208 + 16 * interleave)) & 0xFFFF == fec[interleave]
@@ -87,16 +87,15 @@ def test_crc_first_step_by_hand():
 
 
 def test_crc_equals_polynomial_remainder():
-    # crc = (ones * x^2048 + sum m_t x^(64 + 2047 - t)) mod G, bit t fed at step t
+    # crc = (ones * x^1936 + sum m_t x^(64 + 1935 - t)) mod G, bit t fed at step t
     modulus = (1 << 64) | lle.CRC_POLY
     generator = random.Random(1)
     for _ in range(4):
         flit = random_flit(generator)
         message = 0
-        for t in range(lle.FLIT_BITS):
-            bit = (flit >> t) & 1 if t < lle.CRC_FIRST_BIT else 0
-            message = (message << 1) | bit
-        expected = polynomial_remainder((((1 << 64) - 1) << 2048) ^ (message << 64), modulus)
+        for t in range(lle.CRC_FIRST_BIT):
+            message = (message << 1) | ((flit >> t) & 1)
+        expected = polynomial_remainder((((1 << 64) - 1) << 1936) ^ (message << 64), modulus)
         assert lle.crc64(flit) == expected
 
 
@@ -105,16 +104,38 @@ def test_crc_ignores_code_bytes():
     assert lle.crc64(flit) == lle.crc64(flit ^ (((1 << 112) - 1) << lle.CRC_FIRST_BIT))
 
 
+def test_crc_field_order_by_hand():
+    assert lle.crc_field(1 << 63) == 1
+    assert lle.crc_field(1) == 1 << 63
+    assert lle.crc_field(0x8000000000000002) == (1 << 62) | 1
+
+
+def test_crc_field_continues_the_division():
+    generator = random.Random(3)
+    for _ in range(4):
+        flit = random_flit(generator)
+        assert lle.crc_codeword_register(flit) == 0
+        assert lle.crc_codeword_register(flit ^ (1 << generator.randrange(lle.FEC_FIRST_BIT))) != 0
+
+
+def test_good_flit_with_first_64_bits_inverted_is_a_multiple_of_the_generator():
+    # The all-ones start acts as an inversion of message bits 0 to 63
+    modulus = (1 << 64) | lle.CRC_POLY
+    generator = random.Random(4)
+    for _ in range(4):
+        flit = random_flit(generator) ^ ((1 << 64) - 1)
+        codeword = 0
+        for t in range(lle.FEC_FIRST_BIT):
+            codeword = (codeword << 1) | ((flit >> t) & 1)
+        assert polynomial_remainder(codeword, modulus) == 0
+
+
 def crc_check_columns():
     # Effect of each flit bit 0 to 1999 on the CRC check of a good flit
     good = lle.make_flit(0)
     return [lle.check(good ^ (1 << bit)).crc_remainder for bit in range(lle.FEC_FIRST_BIT)]
 
 
-# The specified CRC takes 112 trailing zero bits and places its field bit 0 first, so 32 windows that
-# run from the DLP into the CRC field are missed by the CRC alone. CRC and FEC together detect them.
-# The miss is listed as open in signoff/pending until the CRC definition is changed.
-@pytest.mark.xfail(strict=True, reason="open: the CRC alone misses bursts that cross into its own field")
 def test_crc_detects_every_burst_up_to_64_bits():
     # A burst of at most 64 bits that touches bits 0 to 1999 has its part in those bits inside
     # one 64-bit window. When the window's 64 columns are independent, no nonzero error inside
@@ -132,29 +153,18 @@ def test_crc_detects_every_burst_up_to_64_bits_before_the_crc_field():
     assert failing == []
 
 
-def test_crc_misses_a_58_bit_burst_across_the_dlp_and_crc_fields():
-    # The CRC field starts with bit 0 and follows 112 zero bits in the register, so the code is
-    # not cyclic across the boundary. Found by solving the window at bit 1888.
+def test_crc_detects_every_burst_across_the_dlp_and_crc_fields():
+    # Window of bits 1888 to 1951: no nonzero error inside it leaves the CRC check unchanged
     columns = crc_check_columns()
-    basis = {}
-    error = None
-    for bit in range(1888, 1952):
-        vector, combination = columns[bit], 1 << bit
-        while vector:
-            top = vector.bit_length() - 1
-            if top not in basis:
-                basis[top] = (vector, combination)
-                break
-            vector ^= basis[top][0]
-            combination ^= basis[top][1]
-        if vector == 0:
-            error = combination
-            break
-    assert error is not None
-    span = error.bit_length() - (error & -error).bit_length() + 1
-    assert span <= 64
+    assert rank(columns[1888:1952]) == 64
+
+
+def test_crc_alone_flags_a_58_bit_burst_across_the_dlp_and_crc_fields():
+    # Bits 1888 to 1945, missed when the field followed 112 zero bits and was sent bit 0 first
+    error = 0x325A5F3E4C64D25 << 1888
+    assert error.bit_length() - 1888 == 58
     result = lle.check(lle.make_flit(0) ^ error)
-    assert not result.crc_error and result.fec_error
+    assert result.crc_error
 
 
 def test_crc_and_fec_together_detect_every_burst_up_to_64_bits():
@@ -179,12 +189,12 @@ def test_crc_random_bursts_flip_the_check():
 
 
 def test_crc_misses_a_65_bit_burst_equal_to_the_generator():
-    # x^112 * G(x), fed at bits 1871 to 1935, shows that 64 is the bound
+    # x^35 * G(x), fed at bits 1900 to 1964 across the CRC field, shows that 64 is the bound
     modulus = (1 << 64) | lle.CRC_POLY
     error = 0
     for power in range(65):
         if (modulus >> power) & 1:
-            error |= 1 << (1935 - power)
+            error |= 1 << (1964 - power)
     good = lle.make_flit(0)
     assert not lle.check(good ^ error).crc_error
 
@@ -248,6 +258,16 @@ def test_fec_field_error_is_an_fec_error_only():
     result = lle.check(good ^ (1 << (lle.FEC_FIRST_BIT + 20)))
     assert result.fec_error and not result.crc_error
     assert result.fec_syndrome == [0, 1 << 4, 0]
+
+
+def test_burst_in_the_fec_field_is_an_fec_error_only():
+    # The CRC covers bits 0 to 1999 and never sees the FEC field
+    generator = random.Random(6)
+    good = random_flit(generator)
+    for _ in range(50):
+        error = (generator.getrandbits(lle.FEC_BITS) | 1) << lle.FEC_FIRST_BIT
+        result = lle.check(good ^ error)
+        assert result.fec_error and not result.crc_error
 
 
 def test_crc_field_error_is_both():

@@ -12,6 +12,8 @@ faults=(
   "fault_write_data ring_access fault entry"
   "fault_write_data reset_alone address"
   "discard_sticky reset_alone no ring response"
+  "ring_second_request ring_access ring request [0-9a-f]* for this station at ring edge"
+  "skew_beyond_limit skew_fast alignment word of device slot [0-9]* reached the four lanes over"
 )
 
 mapfile -t files < <(python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['files']))")
