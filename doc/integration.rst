@@ -1,98 +1,171 @@
 Masherbrum-LLE integration notes
 ================================
 
-Masherbrum-LLE (top module ``lle_top``, level ``lle``) is the x4 link-layer retry and
-flow-control exerciser, hardened flat in ASAP7 on M1 to M7 and placed four times on the tester, once
-per x4 port. It takes four PIPE lanes from the PHY on the west edge, sends four transmit lanes back
-on the same edge, streams received flits to the capture block on the east edge and is programmed
-over the register ring on the north edge. Its function, ports and registers are specified in
-``doc/interface.rst``, and its sizes, clocking and floorplan in ``doc/plan.rst``.
+Masherbrum-LLE (level ``lle``, top module ``lle_top``) is the x4 link-layer retry and flow-control
+exerciser, hardened flat in ASAP7 on M1 to M7. The tester places it four times, once per x4 port.
+It takes four PIPE lanes from the PHY on the west edge and sends four transmit lanes back on the
+same edge, streams received flits to the capture block on the east edge, and is programmed over
+the register ring on the north edge. Its ports and registers are specified in the interface
+specification, and its sizes, clocking and floorplan in the plan.
 
-No view has been built yet at the time of writing. Sizes below are the plan's and become measured
-figures with the first routed run. Every figure through the SRAM macros rests on typical-only
-Liberty views and is an estimate.
+The block is not signed off yet. Every figure below comes from the fourth full pass
+(``runs/fourth_pass``) and stands in until the release run replaces it. Figures that pass
+through an SRAM macro rest on the kit's typical-only macro views and are estimates.
 
-Views delivered
----------------
+Views
+-----
 
-``make views`` writes every view from the final routed database under ``build/views``, and ``make
-own-checks`` writes the Gray bus table under ``build/own_checks``. Each Liberty model is written in
-a session of its own corner, from the ``func`` SDC without its driving cells, since the model
-would otherwise count the clock port's driver into every arc.
+``make views`` writes every view from the final routed database into ``build/views`` and reads
+each one back (``make check-views``, below). It runs no stage of the flow, so it follows
+``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
+On the fourth pass it took 6.5 minutes, with the four writing sessions and then the read-back
+sessions running side by side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 26 74
 
-   * - view
-     - format
+   * - file
      - contents
-   * - layout
-     - GDS
-     - the whole block. The kit's SRAM macros have no layout, so their cells stand empty in the
-       GDS and the top merges nothing for them.
-   * - abstract
-     - LEF
-     - outline, pins with their layers, obstructions on M1 to M7, the reserved M7 stripes left
-       open, VDD and VSS pins on the M7 straps
-   * - timing model
-     - Liberty, SS, TT and FF
-     - port timing of the routed block in ``func``
-   * - netlist
-     - Verilog
-     - the scan-inserted netlist of the routed block
-   * - parasitics
-     - SPEF
-     - extracted from the routed block
-   * - constraints
-     - SDC, ``func`` and ``shift``
-     - the block's own constraints, in ps and fF
-   * - Gray bus table
-     - reStructuredText
-     - skew and delay of every bit of the eight Gray pointer buses, at SS and FF
+   * - ``lle.gds``
+     - the flow's GDS. The kit's SRAM macros have no layout, so their cells stand empty and the top
+       merges nothing for them.
+   * - ``lle.lef``
+     - abstract from ``write_abstract_lef``: outline, the 897 signal pins, VDD and VSS on the M7
+       straps, obstructions over the drawn shapes on M1 to M7 (implant layers included), with
+       the reserved M7 stripes open and each signal pin open (below)
+   * - ``lle_SS.lib``, ``lle_TT.lib``, ``lle_FF.lib``
+     - timing model of ``func`` from ``write_timing_model``, one corner a session
+   * - ``lle.v``
+     - the scan-inserted routed netlist, without fill and tap cells
+   * - ``lle_SS.spef``, ``lle_TT.spef``, ``lle_FF.spef``
+     - parasitics of the routed block. ASAP7 has one set of extraction rules, so the three are the
+       same extraction, as in sign-off.
+   * - ``lle_func.sdc``, ``lle_shift.sdc``
+     - the block's constraints, in ps and fF
+   * - ``lle_scan_chains.txt``
+     - every scan flop's chain, position and clock
 
-Outline and pins
-----------------
+Each model is written from the ``func`` SDC without its ``set_driving_cell`` lines, since
+``write_timing_model`` would count the clock port's driving cell into every arc. The models carry
+no derate and no uncertainty: the top applies its own 5% OCV and uncertainty to the block's arcs.
+The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so a top that reads
+them needs that file or its own version of the procedure.
 
-The block is a rectangle about 165 um wide and 248 um high (width two thirds of height), fixed at
-the first synthesis. Pins are placed by side as below.
+The LEF and the three models are also committed under ``views/``, from the same run, and the
+sign-off command compares them with the ones just built. After a new routed database, we copy
+``build/views/lle.lef`` and ``build/views/lle_*.lib`` there.
+
+Pins
+----
+
+The outline is 175.986 um by 264.060 um. West and east pins are on M4, north and south pins on
+M5, each 24 nm wide and 84 nm deep, centred on a track. Within each group, pins are spread evenly
+in the order given, from south to north or from west to east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 10 22
+   :widths: 14 14 52 20
 
    * - edge
-     - ports
-     - pins
-     - timing (``func``)
-   * - west, band of lane ``N``, lane 0 at the north
-     - ``rx_clkN``, ``rx_dataN[63:0]``, ``rx_validN``, ``rx_rst_nN``, ``tx_dataN[63:0]``
+     - layer
+     - pins, in order
+     - count
+   * - west
+     - M4
+     - four lane bands, one quarter of the edge each, lane 0 at the north. In band ``N``:
+       ``tx_dataN[0]`` to ``[63]`` south of the lane's elastic-buffer macros, then
+       ``rx_rst_nN``, ``rx_clkN``, ``rx_validN``, ``rx_dataN[0]`` to ``[63]`` north of them
      - 4 x 131
-     - inputs 40 ps min, 450 ps max from ``rx_clkN`` at the pin; outputs 425 ps to ``core_clk``
    * - west, centre
-     - ``tx_valid``, ``tx_ready``
+     - M4
+     - ``tx_ready``, ``tx_valid``, within 1 um of the edge's middle
      - 2
-     - 425 ps each way
    * - east
-     - ``cap_data[255:0]``, ``cap_valid``, ``cap_last``, ``cap_status[7:0]``, ``cap_ready``
+     - M4
+     - ``cap_data[255]`` to ``[128]`` from the south corner, then ``cap_ready``, ``cap_last``,
+       ``cap_valid``, ``cap_status[0]`` to ``[7]`` at the middle, then ``cap_data[127]`` to
+       ``[0]`` up to the north corner
      - 267
-     - 470 ps each way
-   * - north, east half
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[31:0]``, ``ring_in_valid``,
-       ``ring_out_data[31:0]``, ``ring_out_valid``
+   * - north, east 40%
+     - M5
+     - ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[31]``,
+       ``ring_out_data[0]`` to ``[31]``, ``ring_out_valid``
      - 68
-     - 2.0 ns each way
-   * - south, ``core_clk`` at the middle
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
+   * - south, middle
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``core_rst_n`` in the 18 um west of
+       ``core_clk``, which stands at the middle, then ``scan_out[0]`` to ``[15]`` in the 18 um
+       east of it
      - 36
-     - scan ports 30% of the period
 
-The west edge carries 526 pins, a pitch of about 0.47 um over 248 um. Port budgets other than the
-lanes count from the mean arrival of the clock at the block's registers. Every output drives 10 fF,
-and the constraints assume a ``BUFx2_ASAP7_75t_L`` driving each data input and a
-``BUFx4_ASAP7_75t_L`` driving each clock. The top must drive at least that strongly and load no
-output with more than 10 fF.
+The abstract leaves each signal pin free of obstruction over its whole 84 nm depth and for one
+spacing (24 nm) to either side of it on its layer. ``write_abstract_lef`` obstructs the pin's own
+wire as well, which starts inside the pin, and on the south edge that left only 16 nm of each
+pin free, under M5's 24 nm minimum width. ``flow/views.tcl`` cuts those openings out of the
+written obstructions. Every drawn M1 to M7 shape of the GDS outside the pins still lies under an
+obstruction.
+
+The top must drive every data input at least as strongly as a ``BUFx2_ASAP7_75t_L`` and every
+clock as a ``BUFx4_ASAP7_75t_L``, and load no output with more than 10 fF, as the constraints
+assume.
+
+M7 reservation
+--------------
+
+The top keeps a third of the M7 tracks over the block for its SerDes-to-analyzer routes. The block
+holds M7 obstructions in six vertical stripes, each a third of a sixth of the width (9.777 um,
+152 tracks at the 64 nm pitch), centred at every sixth of the width, which together cover 58.7 um
+(916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
+abstract leaves them out, so that the stripes are open to the top.
+
+With the supply straps and the block's own M7 wiring, the free M7 columns of the fourth pass are
+these, stripes included. The stripes are fixed; the columns around them may narrow with the
+release routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reserved stripe (um)
+     - free column around it (um)
+     - free width (um)
+   * - 9.777 to 19.554
+     - 9.305 to 20.570
+     - 11.265
+   * - 39.108 to 48.885
+     - 38.636 to 49.024
+     - 10.388
+   * - 68.439 to 78.216
+     - 68.320 to 78.336
+     - 10.016
+   * - 97.770 to 107.547
+     - 97.504 to 107.776
+     - 10.272
+   * - 127.101 to 136.878
+     - 126.629 to 136.960
+     - 10.331
+   * - 156.432 to 166.209
+     - 156.256 to 167.225
+     - 10.969
+
+Smaller free columns lie between them, 99.3 um or 1,541 tracks (56%) free in all.
+
+Power
+-----
+
+- One supply, VDD and VSS, 0.63 V at SS, no power domains and no switches.
+- The supply pins are M7 straps 0.544 um wide that run the core's height (1.071 to 262.989 um).
+  The top connects them from its grid above M7 by vias onto every strap.
+- VDD has 14 straps, at x = 2.396, 8.761, 20.570, 38.092, 49.901, 67.423, 79.232, 96.754, 108.563,
+  126.085, 137.894, 155.416, 167.225 and 173.590 um (west edges).
+- VSS has 8 straps, at x = 1.308, 7.673, 37.004, 66.335, 95.666, 124.997, 154.328 and 172.502 um.
+  The plan has 14 pairs. The six VSS straps of the pairs east of the reserved stripes are missing
+  from the fourth pass's database, and so from its abstract (open, see below).
+- Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
+  from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
+  The fourth pass gives 1.16% on VDD and 1.40% on VSS. The top's drop to the block's pins adds to
+  it, so the chip's budget must leave the block its 2% on each rail.
+- Power on the ``workload`` run is 141.6 mW at SS, macros as above (estimate).
 
 Clocks
 ------
@@ -104,34 +177,253 @@ Clocks
      - source
      - ``func``
      - ``shift``
+     - setup / hold uncertainty
    * - ``core_clk``
      - chip PLL, 1.0625 GHz
      - 941 ps
      - 10 ns
+     - 30 / 8 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - PHY, 1.0 GHz +-300 ppm
      - 999.7 ps
      - 10 ns
+     - 30 / 8 ps
    * - ``ring_clk``
      - register ring
      - 5.0 ns
      - 10 ns
+     - 150 / 8 ps
 
-- All six clocks are asynchronous to each other. The top needs no relation between them.
-- Insertion delay is at most 350 ps on every clock and skew at most 80 ps per domain, macro clock
-  pins included, at every corner.
-- Each lane's data is timed against its own ``rx_clkN`` at the pin, so the top routes each lane's
-  clock and data as a group.
-- ``tx_data`` and ``tx_valid`` leave on ``core_clk``. No clock is forwarded with them.
+All six clocks are asynchronous to each other. Inside the block every crossing goes through a
+synchronizer or a handshake, and its SDC bounds each crossing with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``, with no clock groups. The models have no arc
+between two clocks. A chip-level SDC puts each clock in a group of its own with
+``set_clock_groups -asynchronous``: the chip's ``core_clk``, its ``ring_clk``, and each of the 16
+lane clocks of the four instances. A flat analysis with ``lle.v`` and the SPEF must keep the
+block's own crossing bounds instead, which groups over the block's clocks would remove.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+For the chip's tree balancing, the models' clock tree paths are the earliest and latest arrival at
+the block's registers, rising edge, without derate. They equal the routed block's own figures at
+each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, and
+the mean at SS, are from ``make own-checks``. All are from the fourth pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - model SS (ps)
+     - model FF (ps)
+     - largest, derated, SS / FF (ps)
+     - register mean SS (ps)
+   * - ``core_clk``
+     - 189.9 to 303.1
+     - 128.1 to 226.4
+     - 336.7 / 245.2
+     - 285.9
+   * - ``rx_clk0``
+     - 57.8 to 72.3
+     - 39.4 to 51.1
+     - 87.7 / 59.1
+     - 81.8
+   * - ``rx_clk1``
+     - 50.8 to 68.7
+     - 33.8 to 50.3
+     - 93.7 / 62.3
+     - 88.2
+   * - ``rx_clk2``
+     - 48.8 to 66.3
+     - 32.8 to 49.3
+     - 92.1 / 62.3
+     - 87.7
+   * - ``rx_clk3``
+     - 50.7 to 69.3
+     - 35.1 to 52.0
+     - 94.4 / 64.2
+     - 89.2
+   * - ``ring_clk``
+     - 59.0 to 70.2
+     - 40.6 to 48.8
+     - 88.7 / 57.6
+     - 85.8
+
+The ``core_clk`` skew with the macros is 106.6 ps at SS, over the block's 80 ps limit (open).
+
+Interface budgets
+-----------------
+
+The block's SDC gives the chip's side of each interface as external delay. The lanes count from
+their own ``rx_clkN`` at the block's pin. The other interfaces count from the mean arrival of the
+block's clock at its registers (``at_mean_arrival``), so the chip's launching and capturing
+registers must sit at that insertion delay for the budgets to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - interface
+     - clock
+     - the chip's side
+   * - ``rx_dataN``, ``rx_validN`` in
+     - ``rx_clkN`` at the pin
+     - data valid at the pin at most 450 ps and at least 40 ps after the clock edge at the pin
+   * - ``tx_dataN``, ``tx_valid`` out
+     - ``core_clk``
+     - 425 ps from the pin to the chip's capture, setup included; hold 0
+   * - ``tx_ready`` in
+     - ``core_clk``
+     - arrives at most 425 ps after the launching edge; hold 0
+   * - ``cap_data``, ``cap_valid``, ``cap_last``, ``cap_status`` out
+     - ``core_clk``
+     - 470 ps from the pin to the capture block's register, setup included; hold 0
+   * - ``cap_ready`` in
+     - ``core_clk``
+     - arrives at most 470 ps after the launching edge; hold 0
+   * - ``ring_in_data``, ``ring_in_valid`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 2.0 ns each way; hold 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - chain's clock, ``core_clk`` for ``scan_en``
+     - 30% of the period each way in both modes
+   * - ``core_rst_n``, ``rx_rst_nN``, ``ring_rst_n``
+     - none
+     - asynchronous, at most 800 ps to the reset synchronizers inside
+
+The models' arcs, measured against each port's own clock at the pin, at SS and FF. The routed
+block gives the same setup and hold to 0.01 ps. For outputs the model gives one clock-to-output,
+the latest, at 10 fF beyond the pin. The routed block's earliest is listed beside it, since the
+chip's hold checks on these outputs need it and the model does not carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - model SS (ps)
+     - block SS (ps)
+     - model FF (ps)
+     - block FF (ps)
+   * - ``rx_data0[5]``
+     - setup / hold to ``rx_clk0``
+     - 78.4 / -35.8
+     - 78.4 / -35.8
+     - 26.9 / -7.9
+     - 26.9 / -7.9
+   * - ``ring_in_data[3]``
+     - setup / hold to ``ring_clk``
+     - 81.4 / -40.9
+     - 81.4 / -40.9
+     - 29.3 / -10.2
+     - 29.3 / -10.2
+   * - ``tx_ready``
+     - setup / hold to ``core_clk``
+     - 135.0 / 117.9
+     - 135.0 / 117.9
+     - 125.3 / 93.1
+     - 125.3 / 93.1
+   * - ``cap_ready``
+     - setup / hold to ``core_clk``
+     - 70.1 / 152.3
+     - 70.1 / 152.3
+     - -0.7 / 121.9
+     - -0.7 / 121.9
+   * - ``tx_data0[5]``
+     - ``core_clk`` to output, latest / earliest
+     - 386.4
+     - 387.1 / 362.0
+     - 241.6
+     - 242.3 / 231.9
+   * - ``cap_data[0]``
+     - ``core_clk`` to output, latest / earliest
+     - 443.4
+     - 443.8 / 417.1
+     - 291.8
+     - 292.2 / 275.3
+   * - ``ring_out_data[3]``
+     - ``ring_clk`` to output, latest / earliest
+     - 198.8
+     - 199.4 / 182.0
+     - 112.5
+     - 113.0 / 107.5
+
+- The hold figures of ``tx_ready`` and ``cap_ready`` are large because the block's ``core_clk``
+  tree is about 300 ps deep. With the chip's registers balanced to the block's mean, the SDC's
+  hold of 0 ps is what the chip must meet.
+- The earliest clock-to-output lies up to 38.0 ps (SS) and 18.2 ps (FF) below the model's figure.
+  A chip hold check that takes the model alone is optimistic by that much.
+- The models are optimistic on outputs, as below.
+
+Output model optimism
+~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` times each output path with no load beyond the port, the block's own wire
+included. It then adds the chip's load through the output buffer's Liberty table alone, as a
+lumped capacitance on the buffer's output, from the pin's capacitance (the block's wire) upward.
+The resistance of the wire from the buffer to the pin is left out. In the routed block that
+resistance delays the chip's load and shields the buffer from part of it, and the first effect
+is the larger. No option of the writer or setting of the SDC changes this, so the check keeps its
+2 ps limit and fails on these outputs.
+
+For ``tx_data1[31]`` at SS, a ``BUFx2_ASAP7_75t_L`` drives 54 um of wire (7.99 fF) to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tx_data1[31]``, SS, rising
+     - routed block (ps)
+     - model (ps)
+   * - clock to output, no load beyond the pin
+     - 364.0
+     - 364.0
+   * - added by 10 fF beyond the pin, in the buffer
+     - 14.9
+     - 25.6
+   * - added by 10 fF beyond the pin, in the wire
+     - 17.6
+     - none
+   * - clock to output, 10 fF beyond the pin
+     - 396.5
+     - 389.6
+   * - slew at the pin, 10 fF beyond the pin
+     - 140.8
+     - 107.8
+
+The buffer's share is smaller in the block because the wire shields it from part of the load.
+The model's slew is also lower than the block's at the pin, which the chip's first gate sees. At
+10 fF beyond the pin the models' clock to output lies below the routed block's by these amounts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest (ps)
+     - worst port, model / block (ps)
+     - outputs more than 2 ps below
+   * - SS
+     - 6.9
+     - ``tx_data1[31]``, 389.6 / 396.5
+     - 76
+   * - TT
+     - 7.1
+     - ``tx_data1[31]``, 293.5 / 300.7
+     - 59
+   * - FF
+     - 8.3
+     - ``tx_data1[31]``, 241.7 / 249.9
+     - 40
+
+The error grows with the chip's load. The chip either adds this margin to the block's outputs
+or times them from ``lle.v`` and the SPEF (open).
 
 Resets
 ------
 
-Every reset is an active-low asynchronous input with no port budget. It may fall at any time. Its
-domain leaves reset on the second rising edge of its own clock after the input rises, and each port
-takes its first transfer on the third. While a domain is in reset its ports accept nothing and its
-outputs stay idle. The top must hold each reset for at least its minimum length, with the clocks
-named running.
+Every reset is an active-low asynchronous input. Its domain enters reset at once and leaves it on
+the second rising edge of its own clock after the input rises, and each port takes its first
+transfer on the third. While a domain is in reset its ports accept nothing and its outputs stay
+idle. The top holds each reset for at least its minimum length, with the clocks named running.
 
 .. list-table::
    :header-rows: 1
@@ -141,68 +433,175 @@ named running.
      - minimum length
    * - ``core_rst_n``
      - core
-     - 32 ``core_clk`` cycles, with ``core_clk``, every ``rx_clkN`` and ``ring_clk`` running
+     - 32 ``core_clk`` cycles (30.1 ns), with ``core_clk``, every ``rx_clkN`` and ``ring_clk``
+       running
    * - ``rx_rst_n0`` to ``rx_rst_n3``
      - lane ``N``
      - 16 ``rx_clkN`` and 16 ``core_clk`` cycles, both running
    * - ``ring_rst_n``
      - ring station
-     - 4 ``ring_clk`` cycles, with ``ring_clk`` and ``core_clk`` running
+     - 4 ``ring_clk`` cycles (20 ns), with ``ring_clk`` and ``core_clk`` running
 
-A lane reset alone flushes all four lanes and the block realigns on the device's next alignment
-words. A ring reset alone leaves the core running. During a core reset and for at least 16 core
-cycles after it, the ring station answers requests with status 2.
+The resets need no order among themselves. Applied together they leave the block idle with
+sequence numbers at 0, realigning on the device's next alignment words. A lane reset alone flushes
+all four lanes. A ring reset alone leaves the core running. During a core reset and for at least
+16 core cycles after it, the ring station answers requests with status 2.
 
-Constraints
------------
+Scan
+----
 
-The block's SDC has two modes. ``func`` is the main mode and ``shift`` is scan shift at 100 MHz,
-with the same six clocks on the same ports. Both are arranged by clock and interface.
+The block has full scan with 16 chains by clock domain, each from ``scan_in[i]`` to ``scan_out[i]``.
+The flops of the reset synchronizers have an asynchronous clear and are in no chain.
 
-- Setup uncertainty 30 ps (``ring_clk`` 150 ps), hold uncertainty 8 ps, and 5% OCV derates early
-  and late on cells and nets, 10% on the SRAM macros.
-- The eight Gray pointer buses of the elastic buffers are bounded by ``set_max_delay`` 800 ps with
-  ``-ignore_clock_latency`` and ``set_false_path -hold``, and the project's own script holds every
-  bit to 800 ps and each bus to 150 ps of bit-to-bit skew at both corners.
-- The reset inputs, the reset copies and the ring handshake are bounded the same way, at most
-  800 ps. The SDC has no clock groups and no blanket false path.
-- ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
+.. list-table::
+   :header-rows: 1
 
-At the top, each crossing inside the block needs nothing further. The top times the lane, transmit,
-capture and ring interfaces against the budgets in the pin table.
+   * - chains
+     - clock
+     - flops each
+   * - 0, 1, 3, 4, 6, 7, 9
+     - ``core_clk``
+     - 801
+   * - 2, 5, 8, 10
+     - ``core_clk``
+     - 802
+   * - 11 to 14
+     - ``rx_clk0`` to ``rx_clk3``
+     - 177
+   * - 15
+     - ``ring_clk``
+     - 306
 
-M7 reservation
---------------
+There are 9,829 scan flops in all, 8,815 of them on ``core_clk``. In functional use the top holds ``test_mode`` and ``scan_en``
+at 0. To shift:
 
-A third of the M7 tracks over the block is left to the top for its SerDes-to-analyzer routes. M7
-is blocked inside the block in six evenly spaced vertical stripes that together cover 58.7 um of
-the 176 um width (916 of 2,750 tracks at the 64 nm pitch). The block's M7 supply straps and any M7
-signal routing lie between the stripes. The abstract leaves the stripes open, and the project's
-floorplan check holds the placed design to them.
+- Set ``test_mode`` to 1. Every synchronizer and reset synchronizer then passes its input straight
+  through, so the reset inputs reach the flops directly, and the top holds all six resets high.
+- Set ``scan_en`` to 1, which selects ``SI`` on every scan flop and opens every clock gate.
+- Run all six clocks at up to 100 MHz (the ``shift`` SDC), for 802 cycles to fill every chain.
+  Each chain shifts on its own clock, the lane and ring chains in fewer cycles.
+- Every stage inverts, since the scan flop (``SDFH``) has only ``QN``. ``lle_scan_chains.txt``
+  gives each flop's chain and position, from which the expected pattern follows.
 
-Power
------
+``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
+``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
+start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
+compared bits. On the fourth pass the 16 chains gave 10,853 compared bits (the 9,829 flops plus
+64 for each chain) and no miss.
 
-- One supply, VDD and VSS, at 0.63 V at SS. There are no power domains and no power switches.
-- The block's supply pins are its M7 straps, 14 pairs of VDD and VSS straps 0.544 um wide, so the
-  top connects them from its own grid above M7.
-- The grid inside the block uses M1 and M2 rails, M5 straps over every macro to its M4 supply pins,
-  M6, and the M7 straps.
-- Static IR drop inside the block is at most 2% per rail (12.6 mV) at SS, measured from the block's
-  own M7 pins. The top's drop to those pins adds to it, so the chip's budget must leave the block
-  its 2%.
-- The drop is computed with 3 mW for each 256x128 macro and 1 mW for each smaller one, 36 mW of
-  macros in all, plus the logic power of the ``workload`` run. The block's total power figure comes
-  with the first sign-off run.
+Gray pointer buses
+------------------
 
-Scan and test
--------------
+Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
+read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
+``make own-checks`` on the fourth pass. The delay runs from the launch register's clock pin, and
+the skew is the spread of the bits' arrivals. The limits are 150 ps of skew and 800 ps a bit.
 
-- Full scan with 16 chains by clock domain: ``scan_in[0]`` to ``scan_in[10]`` on ``core_clk``,
-  ``scan_in[11]`` to ``scan_in[14]`` on ``rx_clk0`` to ``rx_clk3`` and ``scan_in[15]`` on
-  ``ring_clk``, each ending at ``scan_out`` of the same index.
-- In functional use the top holds ``scan_en`` and ``test_mode`` at 0.
-- For scan, ``test_mode`` at 1 bypasses every synchronizer and reset synchronizer, so the reset
-  inputs reach the flops directly and the top holds them high while shifting. ``scan_en`` at 1
-  selects shift and enables every clock gate.
-- The reset synchronizers' flops have an asynchronous clear and are in no chain.
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - crossing
+     - SS skew (ps)
+     - SS largest delay (ps)
+     - FF skew (ps)
+     - FF largest delay (ps)
+   * - ``u_eb0.read_gray``
+     - ``core_clk`` to ``rx_clk0``
+     - 34.0
+     - 120.5
+     - 18.3
+     - 63.5
+   * - ``u_eb0.write_gray``
+     - ``rx_clk0`` to ``core_clk``
+     - 37.4
+     - 126.5
+     - 20.4
+     - 66.2
+   * - ``u_eb1.read_gray``
+     - ``core_clk`` to ``rx_clk1``
+     - 35.7
+     - 122.0
+     - 19.9
+     - 63.9
+   * - ``u_eb1.write_gray``
+     - ``rx_clk1`` to ``core_clk``
+     - 41.6
+     - 124.6
+     - 22.2
+     - 65.1
+   * - ``u_eb2.read_gray``
+     - ``core_clk`` to ``rx_clk2``
+     - 45.0
+     - 119.7
+     - 24.3
+     - 62.7
+   * - ``u_eb2.write_gray``
+     - ``rx_clk2`` to ``core_clk``
+     - 33.9
+     - 122.8
+     - 17.7
+     - 64.3
+   * - ``u_eb3.read_gray``
+     - ``core_clk`` to ``rx_clk3``
+     - 33.5
+     - 121.5
+     - 19.2
+     - 63.4
+   * - ``u_eb3.write_gray``
+     - ``rx_clk3`` to ``core_clk``
+     - 31.4
+     - 121.5
+     - 17.0
+     - 63.9
+
+Read-back
+---------
+
+``make check-views`` reads each view as the top would, one session a part, and fails where a part
+fails. On the fourth pass it took 4.4 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - part
+     - what is checked
+     - fourth pass
+   * - abstract
+     - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
+       VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
+       at least the layer's minimum width; M7 columns free for a third of the tracks, each
+       reserved stripe inside one
+     - fails on 8 VSS straps. Every pin is free for its full 84 nm, 56% of M7 is free, and the
+       other checks pass.
+   * - netlist
+     - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
+     - passes: 63,954 instances, 20 macros, every cell in Liberty
+   * - constraints
+     - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef``, no warning in the read, the six
+       clocks defined; the first timing update's warnings are listed
+     - passes in both modes, no warning; worst setup and hold +7.0 and +19.6 ps (``func``), +320.6
+       and +26.1 ps (``shift``)
+   * - models
+     - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
+       clock tree paths, every data input's setup and hold and every data output's clock to
+       output at 10 fF equal the routed block's with that corner's SPEF, 0.5 ps on inputs and
+       clock trees, 2 ps on outputs
+     - inputs and clock trees agree to 0.01 ps at every corner; outputs fail, up to 6.9 ps (SS),
+       7.1 ps (TT) and 8.3 ps (FF) apart
+
+We saw the abstract check fail on a copy of ``lle.lef`` with the pin ``rx_data0[0]`` deleted and
+``cap_data[0]`` moved to the west edge: ``pins_present`` named the missing pin and ``pin_sides``
+named ``cap_data[0] (M4 at 0.000,261.552)``. On the abstract as ``write_abstract_lef`` writes it,
+before the pin openings (kept as ``logs/lle_drawn.lef``), ``pins_open`` fails on the 36 south
+pins at 16 nm.
+
+Open
+----
+
+- VSS has 8 M7 straps against the plan's 14.
+- The models give no earliest clock-to-output, and their clock to output is up to 8.3 ps
+  optimistic at 10 fF (Output model optimism, above).
+- The models' area is the cells' area, 24,252 um2, not the outline's 46,471 um2.
+- The macro timing in every view rests on typical-only macro views and is an estimate.

@@ -109,7 +109,8 @@ flow-check:
 	exit $$failed
 
 # SIGN-OFF
-# The flow to GDS, the project's own scripts on the final layout and the sign-off command.
+# The flow to GDS, the project's own scripts and the hand-off views on the final layout, and the
+# sign-off command.
 # Every part runs before the target fails, and each keeps its log under build/signoff_logs.
 SIGNOFF_LOGS := $(CURDIR)/build/signoff_logs
 
@@ -121,7 +122,7 @@ scan-shift:
 signoff: $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(SIGNOFF_LOGS); \
 	failed=0; \
-	for part in own-checks scan-shift; do \
+	for part in own-checks scan-shift views; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
 	    echo "PASS $$part"; \
 	  else \
@@ -133,22 +134,77 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 	exit $$failed
 
 # HAND-OFF VIEWS
-# GDS, LEF, a Liberty model for each corner, the scan-inserted netlist, SPEF and both SDCs, under
-# build/views. Each corner's model is written in a session of its own.
-VIEWS := $(CURDIR)/build/views
+# GDS, LEF, a Liberty model for each corner, the scan-inserted netlist, SPEF for each corner and
+# both SDCs, from the final routed database under VIEWS_RESULTS into VIEWS, then read back by
+# check-views. The rule runs no stage of the flow, so the database must be there, from
+# 'make signoff' or named by VIEWS_RESULTS. ASAP7 has one set of extraction rules, so the three
+# corners' SPEF are the flow's one extraction of the final layout, as sign-off's are.
+VIEWS ?= $(CURDIR)/build/views
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_CORNERS := SS TT FF
+VIEWS_INPUTS := 6_final.odb 6_final.spef 6_final.v 6_final.gds scan_chains.txt
 
-.PHONY: views
+# The kit's LEFs, which the netlist links against, as ORFS lists them
+VIEWS_KIT = kit=$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS) && \
+  export LLE_TECH_LEF="$$(echo "$$kit" | sed -n 's/^TECH_LEF: //p')" && \
+  export LLE_CELL_LEFS="$$(echo "$$kit" | sed -n 's/^SC_LEF: //p') $$(echo "$$kit" | sed -n 's/^ADDITIONAL_LEFS: //p')" && \
+  test -n "$$LLE_TECH_LEF"
 
-views: $(FLOW_RESULTS)/6_final.odb
-	@mkdir -p $(VIEWS)
-	@$(OWN_CHECKS_LIBRARIES) || { echo "FAIL views: the flow's Liberty lists cannot be read"; exit 1; }; \
-	for corner in SS TT FF; do \
-	  case $$corner in SS) libraries=$$WC_LIB_FILES;; TT) libraries=$$TC_LIB_FILES;; FF) libraries=$$BC_LIB_FILES;; esac; \
-	  LLE_VIEW_CORNER=$$corner LLE_VIEW_LIBRARIES="$$libraries" LLE_VIEWS=$(VIEWS) LLE_RESULTS=$(FLOW_RESULTS) \
-	    LLE_ROOT=$(CURDIR) openroad -no_splash -exit $(CURDIR)/flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1; \
-	  grep -q "^View lle_$$corner.lib written" $(VIEWS)/views_$$corner.log || { echo "FAIL views: $$corner, see $(VIEWS)/views_$$corner.log"; exit 1; }; \
+.PHONY: views check-views
+
+views:
+	@for input in $(VIEWS_INPUTS); do \
+	  test -f $(VIEWS_RESULTS)/$$input || { echo "FAIL views: no $(VIEWS_RESULTS)/$$input, run make signoff first"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/lle.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/lle.spef
-	cp constraints/lle_func.sdc constraints/lle_shift.sdc $(VIEWS)/
-	@echo "views: $$(ls $(VIEWS) | grep -v '\.log$$' | tr '\n' ' ')"
+	@mkdir -p $(VIEWS)/logs
+	@$(OWN_CHECKS_LIBRARIES) || { echo "FAIL views: the flow's Liberty lists cannot be read"; exit 1; }; \
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/lle.gds; \
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/lle.v; \
+	cp $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS)/lle_scan_chains.txt; \
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/lle_$$corner.spef; done; \
+	cp constraints/lle_func.sdc constraints/lle_shift.sdc $(VIEWS)/; \
+	for view in abstract $(VIEWS_CORNERS); do \
+	  case $$view in SS) libraries=$$WC_LIB_FILES;; TT) libraries=$$TC_LIB_FILES;; FF) libraries=$$BC_LIB_FILES;; *) libraries=;; esac; \
+	  LLE_VIEW=$$view LLE_VIEW_LIBRARIES="$$libraries" LLE_VIEWS=$(VIEWS) LLE_RESULTS=$(VIEWS_RESULTS) \
+	    LLE_ROOT=$(CURDIR) openroad -no_splash -exit $(CURDIR)/flow/views.tcl > $(VIEWS)/logs/views_$$view.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for view in abstract $(VIEWS_CORNERS); do \
+	  grep -q "^View lle.*written" $(VIEWS)/logs/views_$$view.log || { echo "FAIL views: $$view, see $(VIEWS)/logs/views_$$view.log"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views
+	@echo "views: $$(ls $(VIEWS) | grep -v '^logs$$\|^check$$' | tr '\n' ' ')"
+
+# READ-BACK
+# Each view read as the top would read it, one session a part: the abstract, the netlist linked
+# against the kit, each SDC on the netlist, and each corner's model held to the routed block's
+# own port timing. A part passes only when its log ends with no failure.
+VIEWS_CHECKS := lef:SS netlist:SS sdc:SS:func sdc:SS:shift block:SS block:TT block:FF
+
+check-views:
+	@mkdir -p $(VIEWS)/check
+	@$(OWN_CHECKS_LIBRARIES) && $(VIEWS_KIT) || { echo "FAIL check-views: the flow's library and LEF lists cannot be read"; exit 1; }; \
+	run_part() { \
+	  IFS=: read -r part corner mode <<< "$$1"; \
+	  tool=openroad; case $$part in liberty|sdc) tool=sta;; esac; \
+	  LLE_CHECK_PART=$$part LLE_CHECK_CORNER=$$corner LLE_CHECK_MODE=$$mode LLE_VIEWS=$(VIEWS) \
+	    LLE_RESULTS=$(VIEWS_RESULTS) $$tool -no_splash -exit $(CURDIR)/scripts/check_views.tcl \
+	    > $(VIEWS)/check/$$part$${corner:+_$$corner}$${mode:+_$$mode}.log 2>&1; \
+	}; \
+	for check in $(VIEWS_CHECKS); do run_part $$check & done; wait; \
+	for corner in $(VIEWS_CORNERS); do run_part liberty:$$corner & done; wait; \
+	failed=0; \
+	for check in $(VIEWS_CHECKS) $(foreach corner,$(VIEWS_CORNERS),liberty:$(corner)); do \
+	  IFS=: read -r part corner mode <<< "$$check"; \
+	  log=$(VIEWS)/check/$$part$${corner:+_$$corner}$${mode:+_$$mode}.log; \
+	  grep -h "^FAIL" $$log; \
+	  if tail -1 $$log | grep -q "^check_views $$part $$corner: [1-9][0-9]* checked, 0 failed$$"; then \
+	    echo "PASS check-views $$check: $$(tail -1 $$log | sed 's/^[^:]*: //')"; \
+	  else \
+	    echo "FAIL check-views $$check: last line '$$(tail -1 $$log)', log $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "check-views: $$failed parts failed, logs in $(VIEWS)/check"; \
+	[ $$failed -eq 0 ]
