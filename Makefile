@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lle.toml
 export TMPDIR := /tmp
 
-.PHONY: all test ci bench mutants reference four-state formal clean
+.PHONY: all test ci bench bench-faults mutants reference four-state formal clean
 
 all: test
 
@@ -16,6 +16,10 @@ ci:
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Each fault patch under tests/faults built into its own copy of the bench, which must fail
+bench-faults:
+	BENCH_FAULTS_WORK=$(CURDIR)/build/bench_faults bash tests/faults/bench_faults.sh
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
