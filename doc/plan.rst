@@ -390,6 +390,12 @@ only when 8 entries are free, so an admitted flit always has room for all eight 
 cut. A flit that is not admitted is dropped whole and counted. 16 entries hold one flit in the FIFO
 while the next is admitted.
 
+Each entry is written through four clock gates, one per 64-bit quarter of ``cap_data``, with the
+last and status bits on the gate of bits 127 to 64. A quarter's registers stand by its quarter of
+the east-edge pins, so no gated clock net spans the whole edge. With one gate per entry, each gate
+drove 265 registers over about 200 um, and those registers set ``core_clk`` skew at 106.6 ps in run
+``fourth_pass``.
+
 Let ``F`` be the FIFO occupancy. It rises by one in each cycle in which a word arrives and the
 output register cannot move, and falls by one in each cycle in which no word arrives and the output
 moves. A flit is lost only when ``F`` exceeds 8 at a word 0.
@@ -610,13 +616,17 @@ Clock trees
   own at the pin, fed from the net two levels above the nearest leaf buffer, so that it stands
   about one buffer stage ahead of the registers and covers part of the macros' 50 ps hold. Hung
   straight on leaf nets, the pins came up to 99 ps late with 190 ps of slew.
-- The registers behind each capture FIFO clock gate spread over about 100 um. After the tree is
-  built, a gate whose registers arrive more than 10 ps after the clock's mean takes its clock from
-  the net above its driver, and a leaf net whose registers span more than 60 um is cut in groups
-  of 40 um, each with a copy of the leaf buffer fed from the same net. In a trial tree this took
-  insertion from 358 to 339 ps and skew from 98 to 81 ps with placement parasitics. Routed, the
-  moved gates' registers came out up to 46 ps earlier than estimated, and skew stayed near
-  100 ps, so this step still needs a routed measure of its own.
+- After the tree is built, a leaf net whose registers span more than 60 um is cut in groups of
+  40 um, each with a copy of the leaf buffer fed from the same net.
+- The leaves in the channel west of the south macro group hang up to 88 um of wire from their
+  branch buffer. A leaf whose registers arrive more than 20 ps after the clock's mean gets, with
+  the other late leaves of its branch, a buffer of its own fed one or two levels higher and placed
+  beside the cell it skips. In a trial tree this took those registers from 43 ps after the mean to
+  21 ps, and ``core_clk`` skew from 83.5 to 71.6 ps at SS, on global-route parasitics.
+- We judge trees on global-route parasitics. On run ``fourth_pass`` they read skew within 2 ps of
+  the routed figure, and insertion 37 ps high. Placement parasitics had misjudged the clock gates
+  that runs ``third_pass`` and ``fourth_pass`` moved up the tree by up to 46 ps. With the capture
+  FIFO sliced, those moves no longer changed the latest register and are gone.
 - The registers on port paths (``tx_out`` at the west edge, ``capture_if`` at the east edge) are
   the leaves farthest from the root. Sign-off holds them within 5% of the period (47 ps) of the
   clock's mean arrival at every corner, and we budget 40 ps.
@@ -637,10 +647,14 @@ from the start, with the outputs tied low until insertion. Scan shift is timed a
 - Synthesis maps every flop to ``DFFHQNx*``, and ``flow/scan.tcl`` swaps each for the ``SDFHx*``
   of its drive and flavour on the synthesis database (9,829 flops).
 - ``flow/scan_chains.tcl`` stitches the chains after global placement. It finds each flop's domain
-  by tracing its clock back through the clock gates, orders the flops of a chain up the west half
-  and down the east half of their area, so that both ends lie at the south where the scan ports
-  are, and cuts ``core_clk`` into 11 chains of 801 or 802 flops. The lane chains have 177 flops
-  and the ring chain 306. A port buffer stands at each scan pin.
+  by tracing its clock back through the clock gates and cuts ``core_clk`` into 11 chains of 801 or
+  802 flops. The lane chains have 177 flops and the ring chain 306. A port buffer stands at each
+  scan pin.
+- A chain visits the flops of one clock gate together, and the ungated flops in tiles of at most
+  64. The groups west of the chain's middle run up from ``scan_in`` and the others back down to
+  ``scan_out``, each group as a serpentine over its own area. A hop between two gates crosses two
+  branches of the tree and needed about one hold buffer, even at a micron. Ordered by location
+  alone, run ``fourth_pass`` had 6,778 hold buffers, about 5,970 of them on scan hops.
 - ``SDFH`` has only ``QN``, so every stage inverts. The chain list in ``scan_chains.txt`` gives
   each flop's chain and position, and the shift simulation takes its expectation from it.
 - A synchronizer's first stage is found by tracing its D back, not by name, since a 6-bit

@@ -208,74 +208,133 @@ foreach leaf $split_leaves {
 }
 puts "Long leaf nets: [llength $split_leaves] split, $leaf_index buffers added"
 
-# CLOCK GATE FEEDS
-# The registers behind each capture FIFO clock gate spread over 100 um, and the tree brought
-# some gates' registers in up to 34 ps after their clock's mean, which set the latest insertion
-# (358 ps) and the skew against the early macro pins (98 ps) in a trial tree (runs/third_pass).
-# A gate whose registers arrive more than 10 ps after the mean takes its clock from the net above
-# its driver, up to two levels, as long as that brings them closer to the mean.
-set gate_late_limit 10.0
+# LATE LEAVES
+# In a trial tree of the sliced capture FIFO, six leaves in the channel west of the south macro
+# group hung 65 to 88 um of wire from their branch buffer, and their registers arrived up to 43 ps
+# after the core_clk mean at global route, which set both the latest insertion and the skew.
+# Taking such leaves onto the net above their branch loaded that net with the long wire and made
+# the leaves beside them late instead, and a copy of the branch buffer for the far leaves alone
+# gained nothing. So the late leaves of a branch get a buffer of their own, fed one or two levels
+# above the branch and placed beside the cell that it skips, so that the feeding net takes one
+# more pin and no more wire. Of the two levels the one that brings the leaves nearest the mean is
+# kept, and only when no register of the clock arrives later than before.
+set leaf_late_limit 20.0
 
-proc registers_below {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[tree_cell_input $iterm]} {
-        foreach next [[$iterm getInst] getITerms] {
-          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
-        }
-      } else {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  return $pins
-}
-
-proc gate_offset {gate clock} {
-  set pins [registers_below [[$gate findITerm GCLK] getNet]]
+proc leaf_offset {net mean} {
   set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set total [expr {$total + [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+    incr count
   }
-  return [expr {$total / [llength $pins] - [mean_register_arrival $clock]}]
+  return [expr {$total / $count - $mean}]
 }
 
-set moved_gates 0
-foreach gate [[lle_block] getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set input [$gate findITerm CLK]
-  set clocks [get_property [get_pins [$gate getName]/CLK] clocks]
-  if {![llength $clocks] || [llength [registers_below [[$gate findITerm GCLK] getNet]]] == 0} continue
-  set clock [get_name [lindex $clocks 0]]
-  set offset [gate_offset $gate $clock]
-  set first $offset
-  for {set level 0} {$level < 2 && $offset > $gate_late_limit} {incr level} {
-    set net [$input getNet]
-    set parent [driver_input_net $net]
-    if {$parent eq "NULL"} break
-    $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    set moved [gate_offset $gate $clock]
-    if {abs($moved) >= abs($offset)} {
-      $input disconnect
-      $input connect $net
-      estimate_parasitics -placement
-      break
-    }
-    set offset $moved
+proc latest_register_arrival {clock} {
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
-  if {$offset != $first} {
-    incr moved_gates
-    puts [format "Clock gate %s: registers %.1f to %.1f ps from the %s mean" [$gate getName] $first $offset $clock]
+  return $latest
+}
+
+proc group_offset {inputs mean} {
+  set worst 0.0
+  foreach input $inputs {
+    set offset [leaf_offset [[[$input getInst] findITerm Y] getNet] $mean]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  return $worst
+}
+
+proc move_inputs {inputs net} {
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
   }
 }
-puts "Clock gate feeds: $moved_gates gates moved up"
+
+estimate_parasitics -placement
+set late_buffers 0
+foreach clock_object [all_clocks] {
+  set sources [get_property $clock_object sources]
+  if {![llength $sources]} continue
+  set clock [get_name $clock_object]
+  set source_net [[[lle_block] findBTerm [get_full_name [lindex $sources 0]]] getNet]
+  set mean [mean_register_arrival $clock]
+  set drivers [tree_drivers [$source_net getName]]
+  foreach gate [[lle_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {$clock ni [lmap object [get_property [get_pins [$gate getName]/CLK] clocks] {get_name $object}]} continue
+    lappend drivers {*}[tree_drivers [[[$gate findITerm GCLK] getNet] getName]]
+  }
+
+  # Late leaf inputs by branch net
+  set branches [dict create]
+  foreach driver $drivers {
+    set net [$driver getNet]
+    if {![drives_registers $net]} continue
+    if {[leaf_offset $net $mean] <= $leaf_late_limit} continue
+    set input [[$driver getInst] findITerm A]
+    dict lappend branches [[$input getNet] getName] $input
+  }
+
+  dict for {branch_name inputs} $branches {
+    set branch [[lle_block] findNet $branch_name]
+    set feeds {}
+    set net $branch
+    for {set level 1} {$level <= 2} {incr level} {
+      set skipped [$net getFirstOutput]
+      set above [driver_input_net $net]
+      if {$above eq "NULL"} break
+      lappend feeds [list $level $above [$skipped getInst]]
+      set net $above
+    }
+    if {![llength $feeds]} continue
+
+    set before [group_offset $inputs $mean]
+    set latest [latest_register_arrival $clock]
+    set model [[lindex $inputs 0] getInst]
+    set buffer [odb::dbInst_create [lle_block] [$model getMaster] clock_late_buffer_$late_buffers]
+    set buffer_net [odb::dbNet_create [lle_block] clock_late_$late_buffers]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setPlacementStatus PLACED
+    move_inputs $inputs $buffer_net
+
+    set best {}
+    foreach feed $feeds {
+      lassign $feed level above skipped
+      $buffer setLocation {*}[$skipped getLocation]
+      [$buffer findITerm A] connect $above
+      estimate_parasitics -placement
+      set offset [group_offset $inputs $mean]
+      if {[latest_register_arrival $clock] <= $latest && abs($offset) < abs($before) &&
+          ($best eq "" || abs($offset) < abs([lindex $best 1]))} {
+        set best [list $feed $offset]
+      }
+      [$buffer findITerm A] disconnect
+    }
+
+    if {$best eq ""} {
+      move_inputs $inputs $branch
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      estimate_parasitics -placement
+      continue
+    }
+    lassign [lindex $best 0] level above skipped
+    $buffer setLocation {*}[$skipped getLocation]
+    [$buffer findITerm A] connect $above
+    estimate_parasitics -placement
+    puts [format "Late leaves of %s: %d leaves fed %d levels higher, registers %.1f to %.1f ps from the %s mean" \
+      $branch_name [llength $inputs] $level $before [lindex $best 1] $clock]
+    incr late_buffers
+  }
+}
+global_connect
+puts "Late leaves: $late_buffers buffers added"
 
 # MACRO CLOCK PINS
 # Each macro clock pin gets a BUFx12f of its own at the pin, fed from the net two levels above
