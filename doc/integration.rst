@@ -8,9 +8,12 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-The block is not signed off yet. Every figure below comes from the fourth full pass
-(``runs/fourth_pass``) and stands in until the release run replaces it. Figures that pass
-through an SRAM macro rest on the kit's typical-only macro views and are estimates.
+The block is not signed off in release 1.0. Every figure below comes from the release run
+``release_1_0`` (``runs/release_1_0``). At SS its ``core_clk`` tree has 103.7 ps of skew against
+the 80 ps limit and 361.7 ps of insertion delay against 350 ps, and the registers behind the
+capture ports lie -72.8 to +10.9 ps from the clock's mean arrival against a limit of 47 ps (Clocks
+and Interface budgets, below). Figures that pass through an SRAM macro rest on the kit's
+typical-only macro views and are estimates.
 
 Views
 -----
@@ -18,8 +21,8 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views`` and reads
 each one back (``make check-views``, below). It runs no stage of the flow, so it follows
 ``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
-On the fourth pass it took 6.5 minutes, with the four writing sessions and then the read-back
-sessions running side by side.
+On ``release_1_0`` it took about 5.5 minutes, with the four writing sessions and then the
+read-back sessions running side by side.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +122,9 @@ holds M7 obstructions in six vertical stripes, each a third of a sixth of the wi
 (916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
 abstract leaves them out, so that the stripes are open to the top.
 
-With the supply straps and the block's own M7 wiring, the free M7 columns of the fourth pass are
-these, stripes included. The stripes are fixed; the columns around them may narrow with the
-release routing.
+With the supply straps and the block's own M7 wiring, the free M7 columns of ``release_1_0``
+are these, stripes included. Each runs from the VDD strap west of its stripe to the VSS strap
+east of it.
 
 .. list-table::
    :header-rows: 1
@@ -130,25 +133,25 @@ release routing.
      - free column around it (um)
      - free width (um)
    * - 9.777 to 19.554
-     - 9.305 to 20.570
-     - 11.265
+     - 9.577 to 19.754
+     - 10.177
    * - 39.108 to 48.885
-     - 38.636 to 49.024
-     - 10.388
+     - 38.908 to 49.085
+     - 10.177
    * - 68.439 to 78.216
-     - 68.320 to 78.336
-     - 10.016
+     - 68.239 to 78.416
+     - 10.177
    * - 97.770 to 107.547
-     - 97.504 to 107.776
-     - 10.272
+     - 97.570 to 107.747
+     - 10.177
    * - 127.101 to 136.878
-     - 126.629 to 136.960
-     - 10.331
+     - 126.901 to 137.078
+     - 10.177
    * - 156.432 to 166.209
-     - 156.256 to 167.225
-     - 10.969
+     - 156.232 to 166.409
+     - 10.177
 
-Smaller free columns lie between them, 99.3 um or 1,541 tracks (56%) free in all.
+Smaller free columns lie between them, 88.567 um or 1,379 tracks (50.2%) free in all.
 
 Power
 -----
@@ -156,16 +159,20 @@ Power
 - One supply, VDD and VSS, 0.63 V at SS, no power domains and no switches.
 - The supply pins are M7 straps 0.544 um wide that run the core's height (1.071 to 262.989 um).
   The top connects them from its grid above M7 by vias onto every strap.
-- VDD has 14 straps, at x = 2.396, 8.761, 20.570, 38.092, 49.901, 67.423, 79.232, 96.754, 108.563,
-  126.085, 137.894, 155.416, 167.225 and 173.590 um (west edges).
-- VSS has 8 straps, at x = 1.308, 7.673, 37.004, 66.335, 95.666, 124.997, 154.328 and 172.502 um.
-  The plan has 14 pairs. The six VSS straps of the pairs east of the reserved stripes are missing
-  from the fourth pass's database, and so from its abstract (open, see below).
+- VDD has 14 straps, at x = 2.396, 9.033, 20.842, 38.364, 50.173, 67.695, 79.504, 97.026, 108.835,
+  126.357, 138.166, 155.688, 167.497 and 173.590 um (west edges).
+- VSS has 14 straps, at x = 1.308, 7.945, 19.754, 37.276, 49.085, 66.607, 78.416, 95.938, 107.747,
+  125.269, 137.078, 154.600, 166.409 and 172.502 um, the plan's 14 pairs. The six VSS straps east
+  of the reserved stripes, missing from earlier passes, are now present. The grid was fixed
+  before ``release_1_0``. The abstract's read-back of that run finds 14 VDD straps of use POWER
+  and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the core's full height.
 - Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
   from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
-  The fourth pass gives 1.16% on VDD and 1.40% on VSS. The top's drop to the block's pins adds to
-  it, so the chip's budget must leave the block its 2% on each rail.
-- Power on the ``workload`` run is 141.6 mW at SS, macros as above (estimate).
+  Sign-off of ``release_1_0`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV) on VSS, both
+  worst at the ``u_eb3`` macros, with each rail fed at its 14 M7 pins. The top's drop to the
+  block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
+- Power on the ``workload`` run of ``release_1_0`` is 142.4 mW at SS, 117.4 mW of it in the
+  macros as above (estimate).
 
 Clocks
 ------
@@ -207,8 +214,9 @@ Insertion delay
 
 For the chip's tree balancing, the models' clock tree paths are the earliest and latest arrival at
 the block's registers, rising edge, without derate. They equal the routed block's own figures at
-each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, and
-the mean at SS, are from ``make own-checks``. All are from the fourth pass.
+each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, the
+mean at SS and the macro clock pins' offsets from the mean are from ``make own-checks``. All are
+from ``release_1_0``. The chip balances its clock trees to these figures as given.
 
 .. list-table::
    :header-rows: 1
@@ -218,38 +226,49 @@ the mean at SS, are from ``make own-checks``. All are from the fourth pass.
      - model FF (ps)
      - largest, derated, SS / FF (ps)
      - register mean SS (ps)
+     - macro clock pins from the mean, SS / FF (ps)
    * - ``core_clk``
-     - 189.9 to 303.1
-     - 128.1 to 226.4
-     - 336.7 / 245.2
-     - 285.9
+     - 214.0 to 326.1
+     - 151.1 to 229.4
+     - 361.7 / 248.6
+     - 330.7
+     - -32.6 to +11.3 / -24.2 to +18.2
    * - ``rx_clk0``
-     - 57.8 to 72.3
-     - 39.4 to 51.1
-     - 87.7 / 59.1
-     - 81.8
+     - 58.7 to 73.6
+     - 40.5 to 52.4
+     - 90.4 / 60.9
+     - 84.4
+     - -14.6 to -9.1 / -12.9 to -7.1
    * - ``rx_clk1``
-     - 50.8 to 68.7
-     - 33.8 to 50.3
-     - 93.7 / 62.3
-     - 88.2
+     - 49.7 to 68.3
+     - 33.4 to 50.9
+     - 93.3 / 63.0
+     - 87.3
+     - -37.9 to -36.4 / -27.4 to -25.8
    * - ``rx_clk2``
-     - 48.8 to 66.3
-     - 32.8 to 49.3
-     - 92.1 / 62.3
-     - 87.7
+     - 48.0 to 66.1
+     - 30.7 to 48.9
+     - 91.8 / 61.8
+     - 88.0
+     - -39.2 to -37.8 / -29.5 to -27.9
    * - ``rx_clk3``
-     - 50.7 to 69.3
-     - 35.1 to 52.0
-     - 94.4 / 64.2
-     - 89.2
+     - 49.9 to 60.7
+     - 33.8 to 42.8
+     - 86.1 / 55.0
+     - 83.7
+     - -33.6 to -32.6 / -22.9 to -21.8
    * - ``ring_clk``
-     - 59.0 to 70.2
-     - 40.6 to 48.8
-     - 88.7 / 57.6
-     - 85.8
+     - 60.7 to 69.3
+     - 41.4 to 48.6
+     - 89.0 / 57.6
+     - 87.0
+     - no macro
 
-The ``core_clk`` skew with the macros is 106.6 ps at SS, over the block's 80 ps limit (open).
+The ``core_clk`` tree misses two of the block's limits at SS (open). Its skew with the macros is
+103.7 ps against 80 ps, from ``u_capture.cap_data[122]`` at 257.9 ps to
+``u_regs.u_ring_reset_sync.stage[1]`` at 361.7 ps, and that latest arrival is over the 350 ps
+insertion limit. At FF both hold, with 74.3 ps of skew and 248.6 ps of insertion. The five lane
+and ring trees meet both limits at both corners.
 
 Interface budgets
 -----------------
@@ -258,6 +277,67 @@ The block's SDC gives the chip's side of each interface as external delay. The l
 their own ``rx_clkN`` at the block's pin. The other interfaces count from the mean arrival of the
 block's clock at its registers (``at_mean_arrival``), so the chip's launching and capturing
 registers must sit at that insertion delay for the budgets to hold.
+
+The block's registers behind each group of ports must lie within 5% of their clock's period of
+its mean arrival. On ``release_1_0`` the capture registers miss this at both corners (open), and
+at SS ``u_capture.cap_data[122]`` is 72.8 ps early. The port arcs further below are measured on
+the routed block, so they include these offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - registers
+     - from the mean, SS (ps)
+     - from the mean, FF (ps)
+     - limit (ps)
+   * - ``tx_*``
+     - ``core_clk``
+     - 523
+     - -5.8 to +20.9
+     - -7.1 to +17.6
+     - 47.0
+   * - ``cap_*``
+     - ``core_clk``
+     - 292
+     - -72.8 to +10.9
+     - -47.7 to +6.4
+     - 47.0
+   * - lane 0
+     - ``rx_clk0``
+     - 65
+     - -1.6 to +6.0
+     - -1.2 to +5.5
+     - 50.0
+   * - lane 1
+     - ``rx_clk1``
+     - 65
+     - -3.6 to +6.0
+     - -4.6 to +6.7
+     - 50.0
+   * - lane 2
+     - ``rx_clk2``
+     - 65
+     - -9.3 to +3.9
+     - -11.5 to +4.1
+     - 50.0
+   * - lane 3
+     - ``rx_clk3``
+     - 65
+     - -1.2 to +2.4
+     - -1.3 to +2.7
+     - 50.0
+   * - ``ring_*``
+     - ``ring_clk``
+     - 66
+     - -0.6 to +1.8
+     - -0.7 to +1.6
+     - 250.0
+
+Sign-off measures the same spread against its own mean (307.3 ps at SS). On ``release_1_0`` its
+port-skew check fails on ``core_clk`` at SS, 68.1 ps against 47.05 ps with 109 of the 834 port
+registers over, and at TT, 52.5 ps with 54 over. At FF it passes with 44.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +371,8 @@ registers must sit at that insertion delay for the budgets to hold.
      - none
      - asynchronous, at most 800 ps to the reset synchronizers inside
 
-The models' arcs, measured against each port's own clock at the pin, at SS and FF. The routed
+The models' arcs on ``release_1_0``, measured against each port's own clock at the pin, at SS
+and FF. The routed
 block gives the same setup and hold to 0.01 ps. For outputs the model gives one clock-to-output,
 the latest, at 10 fF beyond the pin. The routed block's earliest is listed beside it, since the
 chip's hold checks on these outputs need it and the model does not carry it.
@@ -307,52 +388,52 @@ chip's hold checks on these outputs need it and the model does not carry it.
      - block FF (ps)
    * - ``rx_data0[5]``
      - setup / hold to ``rx_clk0``
-     - 78.4 / -35.8
-     - 78.4 / -35.8
-     - 26.9 / -7.9
-     - 26.9 / -7.9
+     - 79.0 / -36.6
+     - 79.0 / -36.6
+     - 27.6 / -8.6
+     - 27.6 / -8.6
    * - ``ring_in_data[3]``
      - setup / hold to ``ring_clk``
-     - 81.4 / -40.9
-     - 81.4 / -40.9
-     - 29.3 / -10.2
-     - 29.3 / -10.2
+     - 88.6 / -48.6
+     - 88.6 / -48.6
+     - 31.9 / -12.9
+     - 31.9 / -12.9
    * - ``tx_ready``
      - setup / hold to ``core_clk``
-     - 135.0 / 117.9
-     - 135.0 / 117.9
-     - 125.3 / 93.1
-     - 125.3 / 93.1
+     - 61.0 / 194.2
+     - 61.0 / 194.2
+     - 27.5 / 146.9
+     - 27.5 / 146.9
    * - ``cap_ready``
      - setup / hold to ``core_clk``
-     - 70.1 / 152.3
-     - 70.1 / 152.3
-     - -0.7 / 121.9
-     - -0.7 / 121.9
+     - 13.3 / 200.7
+     - 13.3 / 200.7
+     - -19.7 / 151.0
+     - -19.7 / 151.0
    * - ``tx_data0[5]``
      - ``core_clk`` to output, latest / earliest
-     - 386.4
-     - 387.1 / 362.0
-     - 241.6
-     - 242.3 / 231.9
+     - 471.5
+     - 472.2 / 445.0
+     - 295.5
+     - 296.2 / 285.0
    * - ``cap_data[0]``
      - ``core_clk`` to output, latest / earliest
-     - 443.4
-     - 443.8 / 417.1
-     - 291.8
-     - 292.2 / 275.3
+     - 446.1
+     - 446.8 / 421.8
+     - 293.8
+     - 294.5 / 279.4
    * - ``ring_out_data[3]``
      - ``ring_clk`` to output, latest / earliest
-     - 198.8
-     - 199.4 / 182.0
-     - 112.5
-     - 113.0 / 107.5
+     - 200.4
+     - 201.0 / 184.4
+     - 113.6
+     - 114.1 / 108.6
 
 - The hold figures of ``tx_ready`` and ``cap_ready`` are large because the block's ``core_clk``
-  tree is about 300 ps deep. With the chip's registers balanced to the block's mean, the SDC's
+  tree is about 330 ps deep. With the chip's registers balanced to the block's mean, the SDC's
   hold of 0 ps is what the chip must meet.
-- The earliest clock-to-output lies up to 38.0 ps (SS) and 18.2 ps (FF) below the model's figure.
-  A chip hold check that takes the model alone is optimistic by that much.
+- In the routed block a port's earliest clock-to-output lies up to 35.0 ps (SS) and 18.9 ps (FF)
+  below its latest. A chip hold check that takes the model alone is optimistic by up to that much.
 - The models are optimistic on outputs, as below.
 
 Output model optimism
@@ -366,33 +447,8 @@ resistance delays the chip's load and shields the buffer from part of it, and th
 is the larger. No option of the writer or setting of the SDC changes this, so the check keeps its
 2 ps limit and fails on these outputs.
 
-For ``tx_data1[31]`` at SS, a ``BUFx2_ASAP7_75t_L`` drives 54 um of wire (7.99 fF) to the pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``tx_data1[31]``, SS, rising
-     - routed block (ps)
-     - model (ps)
-   * - clock to output, no load beyond the pin
-     - 364.0
-     - 364.0
-   * - added by 10 fF beyond the pin, in the buffer
-     - 14.9
-     - 25.6
-   * - added by 10 fF beyond the pin, in the wire
-     - 17.6
-     - none
-   * - clock to output, 10 fF beyond the pin
-     - 396.5
-     - 389.6
-   * - slew at the pin, 10 fF beyond the pin
-     - 140.8
-     - 107.8
-
-The buffer's share is smaller in the block because the wire shields it from part of the load.
-The model's slew is also lower than the block's at the pin, which the chip's first gate sees. At
-10 fF beyond the pin the models' clock to output lies below the routed block's by these amounts.
+At 10 fF beyond the pin the models' clock to output lies below the routed block's by these
+amounts, as the read-back of ``release_1_0`` measures them.
 
 .. list-table::
    :header-rows: 1
@@ -402,17 +458,17 @@ The model's slew is also lower than the block's at the pin, which the chip's fir
      - worst port, model / block (ps)
      - outputs more than 2 ps below
    * - SS
-     - 6.9
-     - ``tx_data1[31]``, 389.6 / 396.5
-     - 76
+     - 6.36
+     - ``tx_data1[30]``, 463.0 / 469.3
+     - 108
    * - TT
-     - 7.1
-     - ``tx_data1[31]``, 293.5 / 300.7
-     - 59
+     - 6.84
+     - ``tx_data1[29]``, 351.5 / 358.3
+     - 88
    * - FF
-     - 8.3
-     - ``tx_data1[31]``, 241.7 / 249.9
-     - 40
+     - 8.14
+     - ``tx_data1[30]``, 291.9 / 300.1
+     - 72
 
 The error grows with the chip's load. The chip either adds this margin to the block's outputs
 or times them from ``lle.v`` and the SPEF (open).
@@ -486,7 +542,7 @@ at 0. To shift:
 ``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
 ``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
 start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
-compared bits. On the fourth pass the 16 chains gave 10,853 compared bits (the 9,829 flops plus
+compared bits. On ``release_1_0`` the 16 chains gave 10,853 compared bits (the 9,829 flops plus
 64 for each chain) and no miss.
 
 Gray pointer buses
@@ -494,7 +550,7 @@ Gray pointer buses
 
 Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
 read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
-``make own-checks`` on the fourth pass. The delay runs from the launch register's clock pin, and
+``make own-checks`` on ``release_1_0``. The delay runs from the launch register's clock pin, and
 the skew is the spread of the bits' arrivals. The limits are 150 ps of skew and 800 ps a bit.
 
 .. list-table::
@@ -508,58 +564,58 @@ the skew is the spread of the bits' arrivals. The limits are 150 ps of skew and 
      - FF largest delay (ps)
    * - ``u_eb0.read_gray``
      - ``core_clk`` to ``rx_clk0``
-     - 34.0
-     - 120.5
-     - 18.3
-     - 63.5
+     - 25.2
+     - 112.4
+     - 13.9
+     - 59.5
    * - ``u_eb0.write_gray``
      - ``rx_clk0`` to ``core_clk``
-     - 37.4
-     - 126.5
-     - 20.4
-     - 66.2
+     - 32.2
+     - 117.1
+     - 17.8
+     - 61.7
    * - ``u_eb1.read_gray``
      - ``core_clk`` to ``rx_clk1``
-     - 35.7
-     - 122.0
-     - 19.9
-     - 63.9
+     - 38.8
+     - 132.9
+     - 22.0
+     - 70.8
    * - ``u_eb1.write_gray``
      - ``rx_clk1`` to ``core_clk``
-     - 41.6
-     - 124.6
-     - 22.2
-     - 65.1
+     - 36.1
+     - 121.9
+     - 19.2
+     - 63.8
    * - ``u_eb2.read_gray``
      - ``core_clk`` to ``rx_clk2``
-     - 45.0
-     - 119.7
-     - 24.3
-     - 62.7
+     - 24.1
+     - 111.9
+     - 13.3
+     - 59.0
    * - ``u_eb2.write_gray``
      - ``rx_clk2`` to ``core_clk``
-     - 33.9
-     - 122.8
-     - 17.7
-     - 64.3
+     - 28.7
+     - 116.9
+     - 15.9
+     - 61.6
    * - ``u_eb3.read_gray``
      - ``core_clk`` to ``rx_clk3``
-     - 33.5
-     - 121.5
-     - 19.2
-     - 63.4
+     - 48.1
+     - 132.5
+     - 27.6
+     - 69.8
    * - ``u_eb3.write_gray``
      - ``rx_clk3`` to ``core_clk``
-     - 31.4
-     - 121.5
-     - 17.0
-     - 63.9
+     - 29.8
+     - 118.3
+     - 18.8
+     - 62.1
 
 Read-back
 ---------
 
 ``make check-views`` reads each view as the top would, one session a part, and fails where a part
-fails. On the fourth pass it took 4.4 minutes.
+fails. On ``release_1_0`` it took 4.2 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -567,41 +623,46 @@ fails. On the fourth pass it took 4.4 minutes.
 
    * - part
      - what is checked
-     - fourth pass
+     - ``release_1_0``
    * - abstract
      - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
        VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
        at least the layer's minimum width; M7 columns free for a third of the tracks, each
        reserved stripe inside one
-     - fails on 8 VSS straps. Every pin is free for its full 84 nm, 56% of M7 is free, and the
-       other checks pass.
+     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 50.2%
+       of M7 free
    * - netlist
      - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
-     - passes: 63,954 instances, 20 macros, every cell in Liberty
+     - passes: 60,437 instances, 20 macros, every cell in Liberty
    * - constraints
      - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef``, no warning in the read, the six
        clocks defined; the first timing update's warnings are listed
-     - passes in both modes, no warning; worst setup and hold +7.0 and +19.6 ps (``func``), +320.6
-       and +26.1 ps (``shift``)
+     - passes in both modes, no warning; worst setup and hold +10.6 and +32.3 ps (``func``),
+       +258.6 and +32.3 ps (``shift``)
    * - models
      - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
        clock tree paths, every data input's setup and hold and every data output's clock to
        output at 10 fF equal the routed block's with that corner's SPEF, 0.5 ps on inputs and
        clock trees, 2 ps on outputs
-     - inputs and clock trees agree to 0.01 ps at every corner; outputs fail, up to 6.9 ps (SS),
-       7.1 ps (TT) and 8.3 ps (FF) apart
+     - inputs and clock trees agree to 0.01 ps at every corner; outputs fail, up to 6.36 ps (SS),
+       6.84 ps (TT) and 8.14 ps (FF) apart on 108, 88 and 72 outputs
 
-We saw the abstract check fail on a copy of ``lle.lef`` with the pin ``rx_data0[0]`` deleted and
-``cap_data[0]`` moved to the west edge: ``pins_present`` named the missing pin and ``pin_sides``
-named ``cap_data[0] (M4 at 0.000,261.552)``. On the abstract as ``write_abstract_lef`` writes it,
-before the pin openings (kept as ``logs/lle_drawn.lef``), ``pins_open`` fails on the 36 south
-pins at 16 nm.
+We saw the abstract check fail on a copy of ``release_1_0``'s ``lle.lef`` with the pin
+``rx_data0[0]`` deleted and ``cap_data[0]`` moved to the west edge: ``pins_present`` named the
+missing pin and ``pin_sides`` named ``cap_data[0] (M4 at 0.000,261.552)``. On that run's abstract
+as ``write_abstract_lef`` writes it, before the pin openings (kept as ``logs/lle_drawn.lef``),
+``pins_open`` fails on the 36 south pins at 16 nm.
 
 Open
 ----
 
-- VSS has 8 M7 straps against the plan's 14.
-- The models give no earliest clock-to-output, and their clock to output is up to 8.3 ps
+- ``core_clk`` at SS has 103.7 ps of skew against 80 ps and 361.7 ps of insertion delay against
+  350 ps (Insertion delay, above).
+- The capture registers lie -72.8 to +10.9 ps from the ``core_clk`` mean at SS and down to
+  -47.7 ps at FF, against 47 ps (Interface budgets, above).
+- Sign-off's ``core_clk`` port skew is 68.1 ps at SS and 52.5 ps at TT against 47.05 ps, and its
+  clock slew at TT is 74.1 ps against 60 ps on 8 of 9,841 clock pins in ``u_capture``.
+- The models give no earliest clock-to-output, and their clock to output is up to 8.14 ps
   optimistic at 10 fF (Output model optimism, above).
-- The models' area is the cells' area, 24,252 um2, not the outline's 46,471 um2.
+- The models' area is the cells' area, 23,945 um2, not the outline's 46,471 um2.
 - The macro timing in every view rests on typical-only macro views and is an estimate.

@@ -88,3 +88,21 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,694 (54.8%)
+   * - ``tree_trials``
+     - 86c2848 with commit b89b5f2
+     - global route (5_1), global-route parasitics
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - ``release_1_0``
+     - 3e4f3f2
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +10.6 (core_clk, func, SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,384 (54.1%)
