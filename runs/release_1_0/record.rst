@@ -16,7 +16,9 @@ with 0 violations. The sign-off command ends::
 - ``record`` fails because the figures moved from run ``fourth_pass`` (cell area, wire length,
   excepted endpoints). ``runs/signoff.csv`` is renewed by ``signoff run --record`` on this layout.
 - ``rebuilt`` had no entries at this commit. Commit 186646a adds the views built here and their
-  entries.
+  entries and the pending rows. ``signoff run --record`` at 186646a on this layout ends
+  ``SIGNOFF OPEN lle (not signed off): 28 passed; open: clocks``, with ``rebuilt`` passing;
+  ``signoff_checks.txt`` has its verdict of each check.
 
 .. image:: layout.png
    :width: 300
