@@ -49,7 +49,6 @@ module lle_capture_if (
   logic                  push;
   logic [7:0]            status;
   logic                  output_enable;
-  logic                  output_clock;
   logic                  emit;
 
   // ADMISSION
@@ -175,16 +174,11 @@ module lle_capture_if (
   end
 
   // OUTPUT REGISTERS
-  // cap_ready arrives late in the cycle, so it reaches the 265 word registers through the enable
-  // of one clock gate instead of a mux select on every bit.
+  // cap_ready arrives late in the cycle, so it reaches the 265 word registers through clock-gate
+  // enables instead of a mux select on every bit. As in the entries, each 64-bit slice has a gate
+  // of its own beside its quarter of the east edge, and the last and status bits go with the slice
+  // of bits 127 to 64. One gate for the whole word spread its registers over the edge.
   assign output_enable = !reset_n || emit;
-
-  lle_clock_gate u_output_gate (
-    .clock       (clock),
-    .enable      (output_enable),
-    .scan_en     (scan_en),
-    .gated_clock (output_clock)
-  );
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -194,19 +188,50 @@ module lle_capture_if (
     end
   end
 
-  always_ff @(posedge output_clock) begin
-    if (!reset_n) begin
-      cap_data   <= '0;
-      cap_last   <= 1'b0;
-      cap_status <= '0;
-    end else if (fifo_empty) begin
-      cap_data   <= capture_word;
-      cap_last   <= capture_word_last;
-      cap_status <= status;
-    end else begin
-      cap_data   <= head[255:0];
-      cap_last   <= head[256];
-      cap_status <= head[264:257];
+  for (genvar s = 0; s < SLICES; s++) begin : g_output
+    localparam int LOW = s * SLICE_BITS;
+
+    logic output_clock;
+    logic [SLICE_BITS-1:0] word;
+
+    lle_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (output_enable),
+      .scan_en     (scan_en),
+      .gated_clock (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      if (!reset_n) begin
+        word <= '0;
+      end else if (fifo_empty) begin
+        word <= capture_word[LOW +: SLICE_BITS];
+      end else begin
+        word <= head[LOW +: SLICE_BITS];
+      end
+    end
+
+    assign cap_data[LOW +: SLICE_BITS] = word;
+
+    if (s == CONTROL_SLICE) begin : g_control
+      logic       last;
+      logic [7:0] word_status;
+
+      always_ff @(posedge output_clock) begin
+        if (!reset_n) begin
+          last        <= 1'b0;
+          word_status <= '0;
+        end else if (fifo_empty) begin
+          last        <= capture_word_last;
+          word_status <= status;
+        end else begin
+          last        <= head[256];
+          word_status <= head[264:257];
+        end
+      end
+
+      assign cap_last   = last;
+      assign cap_status = word_status;
     end
   end
 
