@@ -394,7 +394,9 @@ Each entry is written through four clock gates, one per 64-bit quarter of ``cap_
 last and status bits on the gate of bits 127 to 64. A quarter's registers stand by its quarter of
 the east-edge pins, so no gated clock net spans the whole edge. With one gate per entry, each gate
 drove 265 registers over about 200 um, and those registers set ``core_clk`` skew at 106.6 ps in run
-``fourth_pass``.
+``fourth_pass``. The output registers are gated the same way, with the enable ``!reset_n || emit``
+on all four gates. Their one gate of run ``release_1_0`` brought the capture port registers in up
+to 72.8 ps before the mean.
 
 Let ``F`` be the FIFO occupancy. It rises by one in each cycle in which a word arrives and the
 output register cannot move, and falls by one in each cycle in which no word arrives and the output
@@ -610,23 +612,31 @@ Clock trees
   root at the die centre. Wire RC is estimated on M5, and the tree uses LVT and SLVT buffers to stay
   within 350 ps of insertion and 80 ps of skew, macros included.
 - The tree is built from ``BUFx12f_ASAP7_75t_SL`` with balanced levels, so that the registers
-  behind the 22 clock gates (about 5,400 of the 8,800 on ``core_clk``) come level with the free
+  behind the 73 clock gates (about 5,400 of the 8,800 on ``core_clk``) come level with the free
   ones.
 - The macros' clock pins are disconnected before CTS. Afterwards each gets a ``BUFx12f`` of its
-  own at the pin, fed from the net two levels above the nearest leaf buffer, so that it stands
-  about one buffer stage ahead of the registers and covers part of the macros' 50 ps hold. Hung
-  straight on leaf nets, the pins came up to 99 ps late with 190 ps of slew.
-- After the tree is built, a leaf net whose registers span more than 60 um is cut in groups of
+  own at the pin, fed from the net two levels above the nearest leaf buffer. Hung straight on leaf
+  nets, the pins came up to 99 ps late with 190 ps of slew. The skew limit counts the macro pins,
+  so a pin more than 20 ps ahead of the register mean gets up to two buffers in front of its own,
+  which leaves it about one buffer stage ahead and covers part of the macros' 50 ps hold. Taking
+  the feed one level lower instead loaded a branch net and made its registers 9 ps later.
+- The tree builder left the leaf buffers of the capture slices beside their clock gate, up to
+  32 um from their registers. A leaf buffer more than 10 um from the centre of its registers is
+  moved there. After that, a leaf net whose registers span more than 60 um is cut in groups of
   40 um, each with a copy of the leaf buffer fed from the same net.
-- The leaves in the channel west of the south macro group hang up to 88 um of wire from their
-  branch buffer. A leaf whose registers arrive more than 20 ps after the clock's mean gets, with
-  the other late leaves of its branch, a buffer of its own fed one or two levels higher and placed
-  beside the cell it skips. In a trial tree this took those registers from 43 ps after the mean to
-  21 ps, and ``core_clk`` skew from 83.5 to 71.6 ps at SS, on global-route parasitics.
+- Leaves far from their branch buffer, in the channel west of the south macro group and in the
+  west corners, come late. A leaf whose registers arrive more than 15 ps after the clock's mean
+  gets, with the other late leaves of its branch, a buffer of its own fed one or two levels higher
+  and placed beside the cell it skips.
+- The tree builder balances each gated branch with delay buffers in steps of one buffer, which
+  left the registers of some capture slices up to 30 ps before or after the mean. A gate more than
+  12 ps early gets up to three buffers in front of its clock pin, at the gate. A gate more than
+  12 ps late whose clock pin is the only load of a delay buffer is fed from ahead of that buffer.
 - We judge trees on global-route parasitics. On run ``fourth_pass`` they read skew within 2 ps of
-  the routed figure, and insertion 37 ps high. Placement parasitics had misjudged the clock gates
-  that runs ``third_pass`` and ``fourth_pass`` moved up the tree by up to 46 ps. With the capture
-  FIFO sliced, those moves no longer changed the latest register and are gone.
+  the routed figure, on run ``release_1_0`` 12 ps low, and insertion 30 to 37 ps high on both.
+  Placement parasitics had misjudged the clock gates that runs ``third_pass`` and ``fourth_pass``
+  moved up the tree by up to 46 ps. The buffers in front of gate and macro pins drive one pin a
+  few microns away, so their delay does not depend on the estimate.
 - The registers on port paths (``tx_out`` at the west edge, ``capture_if`` at the east edge) are
   the leaves farthest from the root. Sign-off holds them within 5% of the period (47 ps) of the
   clock's mean arrival at every corner, and we budget 40 ps.

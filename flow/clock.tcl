@@ -62,16 +62,6 @@ proc iterm_location {iterm} {
   return [list [lle_microns $x] [lle_microns $y]]
 }
 
-# LONG LEAF NETS
-# In run first_pass the tree left leaf nets behind the capture FIFO's clock gates whose registers
-# stood in a column up to 126 um tall, and their clock pins saw up to 78 ps of slew at SS. A leaf
-# net whose registers span more than 60 um (half perimeter) is cut along its longer side into
-# groups of equal count, one for each 40 um of span. Each group but the one nearest the leaf
-# buffer gets a copy of that buffer, fed from the same net, so every register keeps its depth.
-# Cutting at 40 um into 30 um groups made the tree later and its skew worse (runs/third_pass).
-set leaf_span_limit 60.0
-set leaf_group_span 40.0
-
 proc tree_cell_input {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
@@ -130,6 +120,54 @@ proc worst_sink_slew {net} {
   }
   return $worst
 }
+
+# LEAF BUFFERS
+# The tree builder left the leaf buffers of the capture entry slices beside their clock gate, 20 to
+# 32 um from the registers they drive, and those leaf wires gave up to 74 ps of clock-pin slew at
+# TT in run release_1_0. A leaf buffer more than 10 um from the centre of its registers is moved to
+# that centre, with the tree builder's dummy load on its net.
+set leaf_buffer_reach 10.0
+
+estimate_parasitics -placement
+set moved_leaf_buffers 0
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set registers {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[tree_cell_input $iterm]} {
+      if {[dummy_load [$iterm getInst]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      set registers {}
+      break
+    }
+    lappend registers [iterm_location $iterm]
+  }
+  if {![llength $registers]} continue
+  set x [expr {[::tcl::mathop::+ {*}[lmap point $registers {lindex $point 0}]] / double([llength $registers])}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap point $registers {lindex $point 1}]] / double([llength $registers])}]
+  lassign [iterm_location $driver] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_buffer_reach} continue
+  foreach instance [concat [list [$driver getInst]] $dummies] {
+    $instance setLocation [lle_database_units $x] [lle_database_units $y]
+  }
+  incr moved_leaf_buffers
+}
+puts "Leaf buffers moved to their registers: $moved_leaf_buffers"
+
+# LONG LEAF NETS
+# In run first_pass the tree left leaf nets behind the capture FIFO's clock gates whose registers
+# stood in a column up to 126 um tall, and their clock pins saw up to 78 ps of slew at SS. A leaf
+# net whose registers span more than 60 um (half perimeter) is cut along its longer side into
+# groups of equal count, one for each 40 um of span. Each group but the one nearest the leaf
+# buffer gets a copy of that buffer, fed from the same net, so every register keeps its depth.
+# Cutting at 40 um into 30 um groups made the tree later and its skew worse (runs/third_pass).
+set leaf_span_limit 60.0
+set leaf_group_span 40.0
 
 estimate_parasitics -placement
 set long_leaves {}
@@ -208,6 +246,75 @@ foreach leaf $split_leaves {
 }
 puts "Long leaf nets: [llength $split_leaves] split, $leaf_index buffers added"
 
+# MACRO CLOCK PINS
+# Each macro clock pin gets a BUFx12f of its own at the pin, fed from the net two levels above
+# the earliest leaf buffer within 40 um, so that the pin stands about one buffer stage ahead of
+# the registers. Hung straight on the leaf nets in an earlier run, the pins came 17 to 99 ps
+# late, with up to 190 ps of slew on the long leaf wires. The pins are hung before the steps
+# below, since their buffers' wires load the upper tree nets.
+set macro_reach 40.0
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+estimate_parasitics -placement
+
+set means {}
+foreach entry $::lle_macro_clock_pins {
+  lassign $entry instance_name pin_name net_name clock
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_register_arrival $clock]
+  }
+}
+
+set macro_feeds {}
+set index 0
+foreach entry $::lle_macro_clock_pins {
+  lassign $entry instance_name pin_name net_name clock
+  set iterm [[lle_instance $instance_name] findITerm $pin_name]
+  lassign [iterm_location $iterm] pin_x pin_y
+
+  set source_port [get_full_name [get_property [get_clocks $clock] sources]]
+  set source_net [[[lle_block] findBTerm $source_port] getNet]
+  set near {}
+  set all {}
+  foreach driver [tree_drivers [$source_net getName]] {
+    if {![drives_registers [$driver getNet]]} continue
+    lassign [iterm_location $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend all [list $distance [$driver getNet]]
+    if {$distance <= $macro_reach} {
+      lappend near [list $arrival [$driver getNet]]
+    }
+  }
+  if {[llength $near]} {
+    set leaf [lindex [lsort -real -index 0 $near] 0 1]
+  } elseif {[llength $all]} {
+    set leaf [lindex [lsort -real -index 0 $all] 0 1]
+  } else {
+    utl::error FLW 922 "no leaf net below $source_port for $instance_name/$pin_name"
+  }
+
+  set parent [driver_input_net $leaf]
+  if {$parent eq "NULL"} {
+    set parent $leaf
+  }
+  set feed [driver_input_net $parent]
+  if {$feed eq "NULL"} {
+    set feed $parent
+  }
+
+  set buffer [odb::dbInst_create [lle_block] $macro_buffer macro_clock_buffer_$index]
+  $buffer setLocation [lle_database_units $pin_x] [lle_database_units $pin_y]
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create [lle_block] macro_clock_$index]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  lappend macro_feeds [list $instance_name/$pin_name $clock $buffer]
+  incr index
+}
+global_connect
+
 # LATE LEAVES
 # In a trial tree of the sliced capture FIFO, six leaves in the channel west of the south macro
 # group hung 65 to 88 um of wire from their branch buffer, and their registers arrived up to 43 ps
@@ -217,8 +324,12 @@ puts "Long leaf nets: [llength $split_leaves] split, $leaf_index buffers added"
 # gained nothing. So the late leaves of a branch get a buffer of their own, fed one or two levels
 # above the branch and placed beside the cell that it skips, so that the feeding net takes one
 # more pin and no more wire. Of the two levels the one that brings the leaves nearest the mean is
-# kept, and only when no register of the clock arrives later than before.
-set leaf_late_limit 20.0
+# kept, and only when no register of the clock arrives more than 2 ps later than before. Leaves
+# 17 to 19 ps late on placement read 30 to 35 ps late at global route in run sliced_output_grt,
+# hence the limit of 15 ps. Two late branches under one net in the south-west corner each made
+# the other's latest register up to 1 ps later and were both refused under a strict guard.
+set leaf_late_limit 15.0
+set leaf_late_slack 2.0
 
 proc leaf_offset {net mean} {
   set total 0.0
@@ -310,7 +421,7 @@ foreach clock_object [all_clocks] {
       [$buffer findITerm A] connect $above
       estimate_parasitics -placement
       set offset [group_offset $inputs $mean]
-      if {[latest_register_arrival $clock] <= $latest && abs($offset) < abs($before) &&
+      if {[latest_register_arrival $clock] <= $latest + $leaf_late_slack && abs($offset) < abs($before) &&
           ($best eq "" || abs($offset) < abs([lindex $best 1]))} {
         set best [list $feed $offset]
       }
@@ -336,91 +447,197 @@ foreach clock_object [all_clocks] {
 global_connect
 puts "Late leaves: $late_buffers buffers added"
 
-# MACRO CLOCK PINS
-# Each macro clock pin gets a BUFx12f of its own at the pin, fed from the net two levels above
-# the earliest leaf buffer within 40 um, so that the pin stands about one buffer stage ahead of
-# the registers. A pin that lands more than 60 ps ahead takes its feed one level lower. Hung
-# straight on the leaf nets in an earlier run, the pins came 17 to 99 ps late, with up to
-# 190 ps of slew on the long leaf wires.
-set macro_reach 40.0
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-estimate_parasitics -placement
+# EARLY AND LATE CLOCK GATES
+# The tree builder balances each gated branch with delay buffers of its own, in steps of one
+# buffer. On the placement of run sliced_output_grt the registers behind 11 clock gates came 12 to
+# 30 ps before the core_clk mean, and those of one capture entry slice 25 ps after it. A gate
+# whose registers arrive more than 12 ps before the mean of its clock gets a BUFx12f in front of
+# its clock pin, placed at the gate, and up to three in a row, each kept only while the registers
+# stay within 12 ps after the mean. The buffer drives one pin a few microns away, so the estimate
+# holds once routed. A gate more than 12 ps late whose clock pin is the only load of a buffer is
+# fed from that buffer's input instead, where that brings its registers nearer the mean.
+set gate_early_limit 12.0
+set gate_pad_most 3
+set ::pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
-set means {}
-foreach entry $::lle_macro_clock_pins {
-  lassign $entry instance_name pin_name net_name clock
-  if {![dict exists $means $clock]} {
-    dict set means $clock [mean_register_arrival $clock]
+proc gate_register_pins {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  foreach driver [tree_drivers [[lindex $nets 0] getName]] {
+    lappend nets [$driver getNet]
   }
-}
-
-set feeds {}
-set index 0
-foreach entry $::lle_macro_clock_pins {
-  lassign $entry instance_name pin_name net_name clock
-  set iterm [[lle_instance $instance_name] findITerm $pin_name]
-  lassign [iterm_location $iterm] pin_x pin_y
-
-  set source_port [get_full_name [get_property [get_clocks $clock] sources]]
-  set source_net [[[lle_block] findBTerm $source_port] getNet]
-  set near {}
-  set all {}
-  foreach driver [tree_drivers [$source_net getName]] {
-    if {![drives_registers [$driver getNet]]} continue
-    lassign [iterm_location $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend all [list $distance [$driver getNet]]
-    if {$distance <= $macro_reach} {
-      lappend near [list $arrival [$driver getNet]]
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
     }
   }
-  if {[llength $near]} {
-    set leaf [lindex [lsort -real -index 0 $near] 0 1]
-  } elseif {[llength $all]} {
-    set leaf [lindex [lsort -real -index 0 $all] 0 1]
-  } else {
-    utl::error FLW 922 "no leaf net below $source_port for $instance_name/$pin_name"
-  }
+  return $pins
+}
 
-  set parent [driver_input_net $leaf]
-  if {$parent eq "NULL"} {
-    set parent $leaf
+proc gate_offset {pins mean} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
   }
-  set feed [driver_input_net $parent]
-  if {$feed eq "NULL"} {
-    set feed $parent
-  }
+  return [expr {$total / [llength $pins] - $mean}]
+}
 
-  set buffer [odb::dbInst_create [lle_block] $macro_buffer macro_clock_buffer_$index]
-  $buffer setLocation [lle_database_units $pin_x] [lle_database_units $pin_y]
+# A buffer in front of an input pin, placed at the pin's cell
+proc pad_input {input name} {
+  set buffer [odb::dbInst_create [lle_block] $::pad_master $name]
+  $buffer setLocation {*}[[$input getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create [lle_block] macro_clock_$index]
-  $pin_net setSigType CLOCK
+  set net [odb::dbNet_create [lle_block] $name]
+  $net setSigType CLOCK
+  set feed [$input getNet]
+  $input disconnect
   [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
-  lappend feeds [list $instance_name/$pin_name $clock $buffer $parent]
-  incr index
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  return $buffer
+}
+
+proc unpad_input {input buffer} {
+  set net [$input getNet]
+  set feed [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $feed
+}
+
+estimate_parasitics -placement
+set gate_pads 0
+set gate_bypasses 0
+set pad_index 0
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set gates {}
+  foreach gate [[lle_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {$clock ni [lmap object [get_property [get_pins [$gate getName]/CLK] clocks] {get_name $object}]} continue
+    set pins [gate_register_pins $gate]
+    if {[llength $pins]} {
+      lappend gates [list $gate $pins]
+    }
+  }
+  if {![llength $gates]} continue
+
+  for {set round 0} {$round < $gate_pad_most} {incr round} {
+    set mean [mean_register_arrival $clock]
+    set padded {}
+    foreach entry $gates {
+      lassign $entry gate pins
+      set before [gate_offset $pins $mean]
+      if {$before >= -$gate_early_limit} continue
+      lappend padded [list $gate $pins [pad_input [$gate findITerm CLK] clock_gate_pad_$pad_index] $before]
+      incr pad_index
+      incr gate_pads
+    }
+    if {![llength $padded]} break
+
+    estimate_parasitics -placement
+    set undone 0
+    foreach entry $padded {
+      lassign $entry gate pins buffer before
+      set after [gate_offset $pins $mean]
+      if {$after > $gate_early_limit} {
+        unpad_input [$gate findITerm CLK] $buffer
+        incr undone
+        continue
+      }
+      puts [format "Early gate %s: registers %.1f to %.1f ps from the %s mean" \
+        [$gate getName] $before $after $clock]
+    }
+    incr gate_pads -$undone
+    if {$undone} {
+      estimate_parasitics -placement
+    }
+  }
+
+  set mean [mean_register_arrival $clock]
+  set bypassed {}
+  foreach entry $gates {
+    lassign $entry gate pins
+    set before [gate_offset $pins $mean]
+    if {$before <= $gate_early_limit} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set feed [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    lappend bypassed [list $gate $pins $clock_pin $net $before]
+  }
+  if {[llength $bypassed]} {
+    estimate_parasitics -placement
+    foreach entry $bypassed {
+      lassign $entry gate pins clock_pin net before
+      set after [gate_offset $pins $mean]
+      if {abs($after) < abs($before)} {
+        set buffer [[$net getFirstOutput] getInst]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        puts [format "Late gate %s: registers %.1f to %.1f ps from the %s mean" \
+          [$gate getName] $before $after $clock]
+        incr gate_bypasses
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+  }
 }
 global_connect
+puts "Early gates: $gate_pads buffers added; late gates: $gate_bypasses buffers taken out"
 
-estimate_parasitics -placement
-set lowered 0
-foreach feed $feeds {
-  lassign $feed pin_name clock buffer parent
-  if {[pin_arrival $pin_name] - [dict get $means $clock] >= -60.0} continue
-  set input [$buffer findITerm A]
-  if {[$input getNet] eq $parent} continue
-  $input disconnect
-  $input connect $parent
-  incr lowered
+# MACRO CLOCK FEEDS
+# The skew limit counts the macro pins, and in run sliced_output_grt they stood 27 to 42 ps ahead
+# at global route, about 6 ps further than on placement. A pin more than 20 ps ahead gets a
+# BUFx12f in front of its macro buffer, two at most, where that brings it nearer 20 ps ahead.
+# Taking the feed one level lower instead hung the buffer's wire on a branch net and made that
+# branch's registers 9 ps later (run early_gates_grt). The means are taken again, since the
+# steps above moved some registers.
+foreach clock [dict keys $means] {
+  dict set means $clock [mean_register_arrival $clock]
 }
-puts "Macro clock buffers: $index, $lowered fed one level lower"
+set macro_lead 20.0
+set macro_pads 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set padded {}
+  foreach feed $macro_feeds {
+    lassign $feed pin_name clock buffer
+    set before [expr {[pin_arrival $pin_name] - [dict get $means $clock]}]
+    if {$before >= -$macro_lead} continue
+    set input [$buffer findITerm A]
+    lappend padded [list $pin_name $clock $input [pad_input $input macro_clock_pad_$pad_index] $before]
+    incr pad_index
+  }
+  if {![llength $padded]} break
+
+  estimate_parasitics -placement
+  foreach entry $padded {
+    lassign $entry pin_name clock input pad before
+    set after [expr {[pin_arrival $pin_name] - [dict get $means $clock]}]
+    if {abs($after + $macro_lead) < abs($before + $macro_lead)} {
+      incr macro_pads
+      continue
+    }
+    unpad_input $input $pad
+  }
+}
+global_connect
+puts "Macro clock buffers: $index, $macro_pads buffers added in front"
 
 estimate_parasitics -placement
-foreach feed $feeds {
-  lassign $feed pin_name clock buffer parent
+foreach feed $macro_feeds {
+  lassign $feed pin_name clock buffer
   set arrival [pin_arrival $pin_name]
   puts [format "Macro clock offset %s: %.1f ps at %.1f ps, mean %.1f ps, from %s" $pin_name \
     [expr {$arrival - [dict get $means $clock]}] $arrival [dict get $means $clock] \
