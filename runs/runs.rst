@@ -106,3 +106,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,384 (54.1%)
+   * - ``sliced_output_trials``
+     - db43047
+     - global route (5_1), global-route parasitics
+     - +55.0 (core_clk, ``late_slack_grt``, after repair)
+     - 0
+     - +15.0 (``late_slack_grt``, after repair)
+     - 0
+     - not run
+     - not read
