@@ -484,12 +484,13 @@ proc gate_offset {pins mean} {
   return [expr {$total / [llength $pins] - $mean}]
 }
 
-# A buffer in front of an input pin, placed at the pin's cell
-proc pad_input {input name} {
-  set buffer [odb::dbInst_create [lle_block] $::pad_master $name]
+# A buffer in front of an input pin, placed at the pin's cell. The buffer and its net need
+# different names: the netlist of run release_1_1 gave both one name, which Verilog forbids.
+proc pad_input {input prefix index} {
+  set buffer [odb::dbInst_create [lle_block] $::pad_master ${prefix}_buffer_$index]
   $buffer setLocation {*}[[$input getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create [lle_block] $name]
+  set net [odb::dbNet_create [lle_block] ${prefix}_$index]
   $net setSigType CLOCK
   set feed [$input getNet]
   $input disconnect
@@ -532,7 +533,7 @@ foreach clock_object [all_clocks] {
       lassign $entry gate pins
       set before [gate_offset $pins $mean]
       if {$before >= -$gate_early_limit} continue
-      lappend padded [list $gate $pins [pad_input [$gate findITerm CLK] clock_gate_pad_$pad_index] $before]
+      lappend padded [list $gate $pins [pad_input [$gate findITerm CLK] clock_gate_pad $pad_index] $before]
       incr pad_index
       incr gate_pads
     }
@@ -616,7 +617,7 @@ for {set round 0} {$round < 2} {incr round} {
     set before [expr {[pin_arrival $pin_name] - [dict get $means $clock]}]
     if {$before >= -$macro_lead} continue
     set input [$buffer findITerm A]
-    lappend padded [list $pin_name $clock $input [pad_input $input macro_clock_pad_$pad_index] $before]
+    lappend padded [list $pin_name $clock $input [pad_input $input macro_clock_pad $pad_index] $before]
     incr pad_index
   }
   if {![llength $padded]} break
