@@ -115,3 +115,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - not run
      - not read
+   * - ``release_1_1``
+     - 8e12b35 (names fixed in cb59f58 for the renamed copy)
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +6.2 (core_clk, func, SS)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,358 (54.0%)

@@ -2,16 +2,16 @@ name,figure,value
 lle,bench_nak_replay_cycles,6
 lle,bench_rx_cycles_per_flit,8
 lle,bench_tx_cycles_per_flit,8
-lle,cell_area_um2,9873.24
+lle,cell_area_um2,9846.75
 lle,core_area_um2,45525
 lle,die_area_um2,46470.9
-lle,excepted_endpoints,772
+lle,excepted_endpoints,776
 lle,exceptions,27
-lle,hold_slack_ns,0.007065
+lle,hold_slack_ns,0.006667
 lle,max_delays_ns,0.8
 lle,period_ns,0.941
-lle,power_mw,142.399
-lle,setup_slack_ns,0.010558
-lle,synth_cells,53575
-lle,timed_endpoints,44095
-lle,wire_length_um,787953
+lle,power_mw,142.354
+lle,setup_slack_ns,0.006196
+lle,synth_cells,53650
+lle,timed_endpoints,44103
+lle,wire_length_um,738012
