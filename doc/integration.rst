@@ -8,12 +8,23 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-The block is not signed off in release 1.0. Every figure below comes from the release run
-``release_1_0`` (``runs/release_1_0``). At SS its ``core_clk`` tree has 103.7 ps of skew against
-the 80 ps limit and 361.7 ps of insertion delay against 350 ps, and the registers behind the
-capture ports lie -72.8 to +10.9 ps from the clock's mean arrival against a limit of 47 ps (Clocks
-and Interface budgets, below). Figures that pass through an SRAM macro rest on the kit's
-typical-only macro views and are estimates.
+The block is not signed off in release 1.1. The release run ``release_1_1``
+(``runs/release_1_1``) is ``make signoff`` on a clean checkout of commit 8e12b35. Its clock tree
+stage gave 35 pad buffers the names of their nets, which Verilog forbids, so no Verilog tool could
+read its netlist and its sign-off failed on every check that reads the netlist. Commit cb59f58
+renames those buffers (``clock_gate_pad_buffer_N``, ``macro_clock_pad_buffer_N``) and changes
+nothing else. Every figure below comes from a copy of the run's routed database with the 35
+buffers renamed and the final stage written again at cb59f58, called the renamed copy of
+``release_1_1`` below. The views in ``views/`` are built from it. A clean run of the fixed commit
+has not been made.
+
+On the renamed copy every clock tree meets its skew and insertion limits at both corners, and the
+registers behind every group of ports lie within their limit of the clock's mean arrival (Clocks
+and Interface budgets, below). The timing models' clock-to-output arcs are still up to 9.03 ps
+earlier than the routed block's, against 2 ps (Output model optimism, below). Sign-off of the
+renamed copy ends in SIGNOFF PASS with 30 checks passed at commit 71b9dfb, but the block is not
+signed off, since the release run itself failed and ``make check-views`` fails on the models. Figures that pass
+through an SRAM macro rest on the kit's typical-only macro views and are estimates.
 
 Views
 -----
@@ -21,8 +32,8 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views`` and reads
 each one back (``make check-views``, below). It runs no stage of the flow, so it follows
 ``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
-On ``release_1_0`` it took about 5.5 minutes, with the four writing sessions and then the
-read-back sessions running side by side.
+On the renamed copy of ``release_1_1`` it took about 5.3 minutes, with the four writing sessions
+and then the read-back sessions running side by side.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +66,7 @@ no derate and no uncertainty: the top applies its own 5% OCV and uncertainty to 
 The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so a top that reads
 them needs that file or its own version of the procedure.
 
-The LEF and the three models are also committed under ``views/``, from the same run, and the
+The LEF and the three models are also committed under ``views/``, from the same copy, and the
 sign-off command compares them with the ones just built. After a new routed database, we copy
 ``build/views/lle.lef`` and ``build/views/lle_*.lib`` there.
 
@@ -122,9 +133,10 @@ holds M7 obstructions in six vertical stripes, each a third of a sixth of the wi
 (916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
 abstract leaves them out, so that the stripes are open to the top.
 
-With the supply straps and the block's own M7 wiring, the free M7 columns of ``release_1_0``
-are these, stripes included. Each runs from the VDD strap west of its stripe to the VSS strap
-east of it.
+With the supply straps and the block's own M7 wiring, the free M7 columns of the renamed copy of
+``release_1_1`` are these, stripes included. Each starts at the VDD strap west of its stripe. Four
+of them end at the VSS strap east of it, and the block's own M7 wiring ends the first 0.106 um and
+the fifth 0.118 um short of that strap.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +145,8 @@ east of it.
      - free column around it (um)
      - free width (um)
    * - 9.777 to 19.554
-     - 9.577 to 19.754
-     - 10.177
+     - 9.577 to 19.648
+     - 10.071
    * - 39.108 to 48.885
      - 38.908 to 49.085
      - 10.177
@@ -145,13 +157,13 @@ east of it.
      - 97.570 to 107.747
      - 10.177
    * - 127.101 to 136.878
-     - 126.901 to 137.078
-     - 10.177
+     - 126.901 to 136.960
+     - 10.059
    * - 156.432 to 166.209
      - 156.232 to 166.409
      - 10.177
 
-Smaller free columns lie between them, 88.567 um or 1,379 tracks (50.2%) free in all.
+Smaller free columns lie between them, 91.916 um or 1,430 tracks (52.0%) free in all.
 
 Power
 -----
@@ -164,15 +176,16 @@ Power
 - VSS has 14 straps, at x = 1.308, 7.945, 19.754, 37.276, 49.085, 66.607, 78.416, 95.938, 107.747,
   125.269, 137.078, 154.600, 166.409 and 172.502 um, the plan's 14 pairs. The six VSS straps east
   of the reserved stripes, missing from earlier passes, are now present. The grid was fixed
-  before ``release_1_0``. The abstract's read-back of that run finds 14 VDD straps of use POWER
-  and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the core's full height.
+  before ``release_1_0``. The abstract's read-back of the renamed copy of ``release_1_1`` finds
+  14 VDD straps of use POWER and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the
+  core's full height.
 - Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
   from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
-  Sign-off of ``release_1_0`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV) on VSS, both
-  worst at the ``u_eb3`` macros, with each rail fed at its 14 M7 pins. The top's drop to the
-  block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
-- Power on the ``workload`` run of ``release_1_0`` is 142.4 mW at SS, 117.4 mW of it in the
-  macros as above (estimate).
+  Sign-off of the renamed copy of ``release_1_1`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
+  on VSS, both worst at the ``u_eb3`` macros, with each rail fed at its 14 M7 pins. The top's drop
+  to the block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
+- Power on the ``workload`` run of the renamed copy of ``release_1_1`` is 142.4 mW at SS,
+  117.4 mW of it in the macros as above (estimate).
 
 Clocks
 ------
@@ -216,7 +229,8 @@ For the chip's tree balancing, the models' clock tree paths are the earliest and
 the block's registers, rising edge, without derate. They equal the routed block's own figures at
 each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, the
 mean at SS and the macro clock pins' offsets from the mean are from ``make own-checks``. All are
-from ``release_1_0``. The chip balances its clock trees to these figures as given.
+from the renamed copy of ``release_1_1``. The chip balances its clock trees to these figures as
+given.
 
 .. list-table::
    :header-rows: 1
@@ -228,47 +242,47 @@ from ``release_1_0``. The chip balances its clock trees to these figures as give
      - register mean SS (ps)
      - macro clock pins from the mean, SS / FF (ps)
    * - ``core_clk``
-     - 214.0 to 326.1
-     - 151.1 to 229.4
-     - 361.7 / 248.6
-     - 330.7
-     - -32.6 to +11.3 / -24.2 to +18.2
+     - 225.3 to 287.4
+     - 157.0 to 209.2
+     - 320.3 / 227.0
+     - 293.0
+     - -22.3 to +5.3 / -18.2 to +14.1
    * - ``rx_clk0``
-     - 58.7 to 73.6
-     - 40.5 to 52.4
-     - 90.4 / 60.9
-     - 84.4
-     - -14.6 to -9.1 / -12.9 to -7.1
+     - 57.9 to 70.8
+     - 39.7 to 49.7
+     - 87.2 / 58.0
+     - 82.6
+     - -12.9 to -9.9 / -11.2 to -8.1
    * - ``rx_clk1``
-     - 49.7 to 68.3
-     - 33.4 to 50.9
-     - 93.3 / 63.0
-     - 87.3
-     - -37.9 to -36.4 / -27.4 to -25.8
+     - 51.9 to 65.9
+     - 35.6 to 48.0
+     - 90.6 / 59.8
+     - 86.9
+     - -22.5 to -21.4 / -17.0 to -15.9
    * - ``rx_clk2``
-     - 48.0 to 66.1
-     - 30.7 to 48.9
-     - 91.8 / 61.8
-     - 88.0
-     - -39.2 to -37.8 / -29.5 to -27.9
+     - 50.6 to 68.5
+     - 34.1 to 50.4
+     - 94.4 / 63.3
+     - 88.5
+     - -24.6 to -22.4 / -19.0 to -16.5
    * - ``rx_clk3``
-     - 49.9 to 60.7
-     - 33.8 to 42.8
-     - 86.1 / 55.0
-     - 83.7
-     - -33.6 to -32.6 / -22.9 to -21.8
+     - 51.6 to 70.4
+     - 35.1 to 52.5
+     - 96.0 / 64.9
+     - 90.7
+     - -25.4 to -22.8 / -20.0 to -17.3
    * - ``ring_clk``
-     - 60.7 to 69.3
-     - 41.4 to 48.6
-     - 89.0 / 57.6
-     - 87.0
+     - 61.2 to 70.5
+     - 42.1 to 49.5
+     - 89.4 / 58.2
+     - 87.4
      - no macro
 
-The ``core_clk`` tree misses two of the block's limits at SS (open). Its skew with the macros is
-103.7 ps against 80 ps, from ``u_capture.cap_data[122]`` at 257.9 ps to
-``u_regs.u_ring_reset_sync.stage[1]`` at 361.7 ps, and that latest arrival is over the 350 ps
-insertion limit. At FF both hold, with 74.3 ps of skew and 248.6 ps of insertion. The five lane
-and ring trees meet both limits at both corners.
+The ``core_clk`` tree meets both of the block's limits at both corners. Its skew with the macros
+is 53.0 ps at SS against 80 ps, from ``u_rx_flit.check_word[63]`` at 267.3 ps to
+``u_tx_out.skid_data[197]`` at 320.3 ps, and that latest arrival is 29.7 ps under the 350 ps
+insertion limit. At FF the skew is 48.1 ps and the insertion 227.0 ps. The five lane and ring
+trees meet both limits at both corners.
 
 Interface budgets
 -----------------
@@ -279,9 +293,13 @@ block's clock at its registers (``at_mean_arrival``), so the chip's launching an
 registers must sit at that insertion delay for the budgets to hold.
 
 The block's registers behind each group of ports must lie within 5% of their clock's period of
-its mean arrival. On ``release_1_0`` the capture registers miss this at both corners (open), and
-at SS ``u_capture.cap_data[122]`` is 72.8 ps early. The port arcs further below are measured on
-the routed block, so they include these offsets.
+its mean arrival. On the renamed copy of ``release_1_1`` every group meets this at both corners.
+The farthest register is ``u_tx_out.skid_data[197]``, 27.3 ps late at SS and 29.9 ps at FF. The
+capture output registers have one clock gate for each 64-bit slice of ``cap_data``
+(``u_capture.g_output[S].word[B]``). The ``cap_last`` and ``cap_status`` registers go with the
+slice of bits 127 to 64, as ``g_output[1].g_control.last`` and ``word_status``, and the netlist
+names them ``u_capture.cap_last`` and ``u_capture.cap_status``. The port arcs further below are
+measured on the routed block, so they include these offsets.
 
 .. list-table::
    :header-rows: 1
@@ -295,49 +313,49 @@ the routed block, so they include these offsets.
    * - ``tx_*``
      - ``core_clk``
      - 523
-     - -5.8 to +20.9
-     - -7.1 to +17.6
+     - -25.6 to +27.3
+     - -11.0 to +29.9
      - 47.0
    * - ``cap_*``
      - ``core_clk``
      - 292
-     - -72.8 to +10.9
-     - -47.7 to +6.4
+     - -17.5 to +7.9
+     - -13.6 to +12.4
      - 47.0
    * - lane 0
      - ``rx_clk0``
      - 65
-     - -1.6 to +6.0
-     - -1.2 to +5.5
+     - -3.2 to +4.6
+     - -3.1 to +4.2
      - 50.0
    * - lane 1
      - ``rx_clk1``
      - 65
-     - -3.6 to +6.0
-     - -4.6 to +6.7
+     - -2.3 to +3.7
+     - -2.5 to +4.1
      - 50.0
    * - lane 2
      - ``rx_clk2``
      - 65
-     - -9.3 to +3.9
-     - -11.5 to +4.1
+     - -5.7 to +5.9
+     - -5.9 to +6.4
      - 50.0
    * - lane 3
      - ``rx_clk3``
      - 65
-     - -1.2 to +2.4
-     - -1.3 to +2.7
+     - -3.5 to +5.3
+     - -4.3 to +5.8
      - 50.0
    * - ``ring_*``
      - ``ring_clk``
      - 66
-     - -0.6 to +1.8
-     - -0.7 to +1.6
+     - -0.5 to +2.0
+     - -0.9 to +2.0
      - 250.0
 
-Sign-off measures the same spread against its own mean (307.3 ps at SS). On ``release_1_0`` its
-port-skew check fails on ``core_clk`` at SS, 68.1 ps against 47.05 ps with 109 of the 834 port
-registers over, and at TT, 52.5 ps with 54 over. At FF it passes with 44.9 ps.
+Sign-off measures the same spread against its own mean (271.9 ps at SS). On the renamed copy of
+``release_1_1`` its port-skew check passes on ``core_clk`` with 25.7, 26.2 and 27.7 ps at SS, TT
+and FF against 47.05 ps, and none of the 835 port registers is over.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +389,11 @@ registers over, and at TT, 52.5 ps with 54 over. At FF it passes with 44.9 ps.
      - none
      - asynchronous, at most 800 ps to the reset synchronizers inside
 
-The models' arcs on ``release_1_0``, measured against each port's own clock at the pin, at SS
-and FF. The routed
-block gives the same setup and hold to 0.01 ps. For outputs the model gives one clock-to-output,
-the latest, at 10 fF beyond the pin. The routed block's earliest is listed beside it, since the
-chip's hold checks on these outputs need it and the model does not carry it.
+The models' arcs on the renamed copy of ``release_1_1``, measured against each port's own clock
+at the pin, at SS and FF. The routed block gives the same setup and hold to 0.01 ps. For outputs
+the model gives one clock-to-output, the latest, at 10 fF beyond the pin. The routed block's
+earliest is listed beside it, since the chip's hold checks on these outputs need it and the model
+does not carry it.
 
 .. list-table::
    :header-rows: 1
@@ -388,51 +406,51 @@ chip's hold checks on these outputs need it and the model does not carry it.
      - block FF (ps)
    * - ``rx_data0[5]``
      - setup / hold to ``rx_clk0``
-     - 79.0 / -36.6
-     - 79.0 / -36.6
-     - 27.6 / -8.6
-     - 27.6 / -8.6
+     - 81.2 / -38.2
+     - 81.2 / -38.2
+     - 28.6 / -9.6
+     - 28.6 / -9.6
    * - ``ring_in_data[3]``
      - setup / hold to ``ring_clk``
-     - 88.6 / -48.6
-     - 88.6 / -48.6
-     - 31.9 / -12.9
-     - 31.9 / -12.9
+     - 94.4 / -54.4
+     - 94.4 / -54.4
+     - 34.5 / -15.4
+     - 34.5 / -15.4
    * - ``tx_ready``
      - setup / hold to ``core_clk``
-     - 61.0 / 194.2
-     - 61.0 / 194.2
-     - 27.5 / 146.9
-     - 27.5 / 146.9
+     - 82.6 / 186.8
+     - 82.6 / 186.8
+     - 55.9 / 137.9
+     - 55.9 / 137.9
    * - ``cap_ready``
      - setup / hold to ``core_clk``
-     - 13.3 / 200.7
-     - 13.3 / 200.7
-     - -19.7 / 151.0
-     - -19.7 / 151.0
+     - 37.9 / 161.3
+     - 37.9 / 161.3
+     - 1.0 / 130.0
+     - 1.0 / 130.0
    * - ``tx_data0[5]``
      - ``core_clk`` to output, latest / earliest
-     - 471.5
-     - 472.2 / 445.0
-     - 295.5
-     - 296.2 / 285.0
+     - 387.0
+     - 387.5 / 360.7
+     - 248.4
+     - 248.9 / 236.7
    * - ``cap_data[0]``
      - ``core_clk`` to output, latest / earliest
-     - 446.1
-     - 446.8 / 421.8
-     - 293.8
-     - 294.5 / 279.4
+     - 384.1
+     - 387.3 / 360.8
+     - 241.6
+     - 244.2 / 233.1
    * - ``ring_out_data[3]``
      - ``ring_clk`` to output, latest / earliest
-     - 200.4
-     - 201.0 / 184.4
-     - 113.6
-     - 114.1 / 108.6
+     - 199.7
+     - 200.1 / 183.0
+     - 114.0
+     - 114.5 / 108.8
 
 - The hold figures of ``tx_ready`` and ``cap_ready`` are large because the block's ``core_clk``
-  tree is about 330 ps deep. With the chip's registers balanced to the block's mean, the SDC's
+  tree is about 290 ps deep. With the chip's registers balanced to the block's mean, the SDC's
   hold of 0 ps is what the chip must meet.
-- In the routed block a port's earliest clock-to-output lies up to 35.0 ps (SS) and 18.9 ps (FF)
+- In the routed block a port's earliest clock-to-output lies up to 34.1 ps (SS) and 17.1 ps (FF)
   below its latest. A chip hold check that takes the model alone is optimistic by up to that much.
 - The models are optimistic on outputs, as below.
 
@@ -448,7 +466,7 @@ is the larger. No option of the writer or setting of the SDC changes this, so th
 2 ps limit and fails on these outputs.
 
 At 10 fF beyond the pin the models' clock to output lies below the routed block's by these
-amounts, as the read-back of ``release_1_0`` measures them.
+amounts, as the read-back of the renamed copy of ``release_1_1`` measures them.
 
 .. list-table::
    :header-rows: 1
@@ -458,17 +476,17 @@ amounts, as the read-back of ``release_1_0`` measures them.
      - worst port, model / block (ps)
      - outputs more than 2 ps below
    * - SS
-     - 6.36
-     - ``tx_data1[30]``, 463.0 / 469.3
-     - 108
+     - 7.53
+     - ``tx_data1[17]``, 414.5 / 422.1
+     - 69
    * - TT
-     - 6.84
-     - ``tx_data1[29]``, 351.5 / 358.3
-     - 88
+     - 7.90
+     - ``tx_data1[17]``, 311.2 / 319.1
+     - 53
    * - FF
-     - 8.14
-     - ``tx_data1[30]``, 291.9 / 300.1
-     - 72
+     - 9.03
+     - ``tx_data1[17]``, 255.8 / 264.9
+     - 45
 
 The error grows with the chip's load. The chip either adds this margin to the block's outputs
 or times them from ``lle.v`` and the SPEF (open).
@@ -542,16 +560,17 @@ at 0. To shift:
 ``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
 ``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
 start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
-compared bits. On ``release_1_0`` the 16 chains gave 10,853 compared bits (the 9,829 flops plus
-64 for each chain) and no miss.
+compared bits. On the renamed copy of ``release_1_1`` the 16 chains gave 10,853 compared bits
+(the 9,829 flops plus 64 for each chain) and no miss.
 
 Gray pointer buses
 ------------------
 
 Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
 read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
-``make own-checks`` on ``release_1_0``. The delay runs from the launch register's clock pin, and
-the skew is the spread of the bits' arrivals. The limits are 150 ps of skew and 800 ps a bit.
+``make own-checks`` on the renamed copy of ``release_1_1``. The delay runs from the launch
+register's clock pin, and the skew is the spread of the bits' arrivals. The limits are 150 ps of
+skew and 800 ps a bit.
 
 .. list-table::
    :header-rows: 1
@@ -564,58 +583,58 @@ the skew is the spread of the bits' arrivals. The limits are 150 ps of skew and 
      - FF largest delay (ps)
    * - ``u_eb0.read_gray``
      - ``core_clk`` to ``rx_clk0``
-     - 25.2
-     - 112.4
-     - 13.9
-     - 59.5
+     - 41.8
+     - 129.1
+     - 22.9
+     - 68.7
    * - ``u_eb0.write_gray``
      - ``rx_clk0`` to ``core_clk``
-     - 32.2
-     - 117.1
-     - 17.8
-     - 61.7
+     - 34.5
+     - 118.9
+     - 18.2
+     - 62.3
    * - ``u_eb1.read_gray``
      - ``core_clk`` to ``rx_clk1``
-     - 38.8
-     - 132.9
-     - 22.0
-     - 70.8
+     - 41.6
+     - 128.6
+     - 23.2
+     - 68.2
    * - ``u_eb1.write_gray``
      - ``rx_clk1`` to ``core_clk``
-     - 36.1
-     - 121.9
-     - 19.2
-     - 63.8
+     - 45.3
+     - 134.4
+     - 24.6
+     - 70.0
    * - ``u_eb2.read_gray``
      - ``core_clk`` to ``rx_clk2``
-     - 24.1
-     - 111.9
-     - 13.3
-     - 59.0
+     - 36.3
+     - 121.9
+     - 21.6
+     - 64.9
    * - ``u_eb2.write_gray``
      - ``rx_clk2`` to ``core_clk``
-     - 28.7
-     - 116.9
-     - 15.9
-     - 61.6
+     - 40.8
+     - 121.1
+     - 23.7
+     - 63.4
    * - ``u_eb3.read_gray``
      - ``core_clk`` to ``rx_clk3``
-     - 48.1
-     - 132.5
-     - 27.6
-     - 69.8
+     - 40.7
+     - 129.6
+     - 22.4
+     - 69.2
    * - ``u_eb3.write_gray``
      - ``rx_clk3`` to ``core_clk``
-     - 29.8
-     - 118.3
-     - 18.8
-     - 62.1
+     - 37.3
+     - 124.5
+     - 20.6
+     - 65.0
 
 Read-back
 ---------
 
 ``make check-views`` reads each view as the top would, one session a part, and fails where a part
-fails. On ``release_1_0`` it took 4.2 minutes.
+fails. On the renamed copy of ``release_1_1`` it took 4.1 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -623,29 +642,29 @@ fails. On ``release_1_0`` it took 4.2 minutes.
 
    * - part
      - what is checked
-     - ``release_1_0``
+     - ``release_1_1``, renamed copy
    * - abstract
      - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
        VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
        at least the layer's minimum width; M7 columns free for a third of the tracks, each
        reserved stripe inside one
-     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 50.2%
+     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 52.0%
        of M7 free
    * - netlist
      - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
-     - passes: 60,437 instances, 20 macros, every cell in Liberty
+     - passes: 60,082 instances, 20 macros, every cell in Liberty
    * - constraints
      - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef``, no warning in the read, the six
        clocks defined; the first timing update's warnings are listed
-     - passes in both modes, no warning; worst setup and hold +10.6 and +32.3 ps (``func``),
-       +258.6 and +32.3 ps (``shift``)
+     - passes in both modes, no warning; worst setup and hold +6.2 and +28.5 ps (``func``),
+       +300.0 and +29.1 ps (``shift``)
    * - models
      - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
        clock tree paths, every data input's setup and hold and every data output's clock to
        output at 10 fF equal the routed block's with that corner's SPEF, 0.5 ps on inputs and
        clock trees, 2 ps on outputs
-     - inputs and clock trees agree to 0.01 ps at every corner; outputs fail, up to 6.36 ps (SS),
-       6.84 ps (TT) and 8.14 ps (FF) apart on 108, 88 and 72 outputs
+     - inputs and clock trees agree to 0.01 ps at every corner; outputs fail, up to 7.53 ps (SS),
+       7.90 ps (TT) and 9.03 ps (FF) apart on 69, 53 and 45 outputs
 
 We saw the abstract check fail on a copy of ``release_1_0``'s ``lle.lef`` with the pin
 ``rx_data0[0]`` deleted and ``cap_data[0]`` moved to the west edge: ``pins_present`` named the
@@ -656,13 +675,11 @@ as ``write_abstract_lef`` writes it, before the pin openings (kept as ``logs/lle
 Open
 ----
 
-- ``core_clk`` at SS has 103.7 ps of skew against 80 ps and 361.7 ps of insertion delay against
-  350 ps (Insertion delay, above).
-- The capture registers lie -72.8 to +10.9 ps from the ``core_clk`` mean at SS and down to
-  -47.7 ps at FF, against 47 ps (Interface budgets, above).
-- Sign-off's ``core_clk`` port skew is 68.1 ps at SS and 52.5 ps at TT against 47.05 ps, and its
-  clock slew at TT is 74.1 ps against 60 ps on 8 of 9,841 clock pins in ``u_capture``.
-- The models give no earliest clock-to-output, and their clock to output is up to 8.14 ps
-  optimistic at 10 fF (Output model optimism, above).
-- The models' area is the cells' area, 23,945 um2, not the outline's 46,471 um2.
+- The release run ``release_1_1`` fails sign-off because its netlist cannot be read. The figures
+  above come from the renamed copy, and a clean ``make signoff`` of commit cb59f58 has not been
+  made.
+- The models give no earliest clock-to-output, and their clock to output is up to 9.03 ps
+  optimistic at 10 fF, more than 2 ps on 69, 53 and 45 outputs at SS, TT and FF (Output model
+  optimism, above).
+- The models' area is the cells' area, 23,918 um2, not the outline's 46,471 um2.
 - The macro timing in every view rests on typical-only macro views and is an estimate.

@@ -45,7 +45,14 @@ own-checks``, ``make scan-shift`` and ``make views`` ran, and the sign-off comma
 
    SIGNOFF PASS lle: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The copy is not a clean run: a clean ``make signoff`` of the fixed commit has not been run.
+A plain ``signoff run`` on the copy at commit 71b9dfb, which commits the ``runs/signoff.csv`` that
+the first one wrote, ends ``SIGNOFF PASS lle: 30 passed; not applicable: frozen, antenna, levels,
+faults`` with ``record`` passing. ``signoff_checks.txt`` holds the first of these runs' verdicts,
+``signoff_checks_clean_run.txt`` the clean run's.
+
+The copy is not a clean run: a clean ``make signoff`` of the fixed commit has not been run. Its
+final stage, written again from the renamed database, reads some clock arrivals up to 0.6 ps
+apart from the clean run's and sign-off's hold slack at FF as +6.7 ps against +6.9 ps.
 
 Report lines
 ------------
