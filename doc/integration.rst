@@ -8,23 +8,19 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-The block is not signed off in release 1.1. The release run ``release_1_1``
-(``runs/release_1_1``) is ``make signoff`` on a clean checkout of commit 8e12b35. Its clock tree
-stage gave 35 pad buffers the names of their nets, which Verilog forbids, so no Verilog tool could
-read its netlist and its sign-off failed on every check that reads the netlist. Commit cb59f58
-renames those buffers (``clock_gate_pad_buffer_N``, ``macro_clock_pad_buffer_N``) and changes
-nothing else. Every figure below comes from a copy of the run's routed database with the 35
-buffers renamed and the final stage written again at cb59f58, called the renamed copy of
-``release_1_1`` below. The views in ``views/`` are built from it. A clean run of the fixed commit
-has not been made.
+The block is signed off in release 1.2. The release run ``release_1_2`` (``runs/release_1_2``) is
+``make signoff`` on a clean checkout of commit 0659df6, from synthesis to GDS and the sign-off
+command, and ends in SIGNOFF PASS with 30 checks passed. Its layout is the one that release 1.1
+measured on a copy of its routed database with 35 pad buffers renamed, and every figure of that
+copy came out again. The views in ``views/`` are built from it, and sign-off found them equal to
+the run's own.
 
-On the renamed copy every clock tree meets its skew and insertion limits at both corners, and the
-registers behind every group of ports lie within their limit of the clock's mean arrival (Clocks
-and Interface budgets, below). The timing models' clock-to-output arcs are still up to 9.03 ps
-earlier than the routed block's, against 2 ps (Output model optimism, below). Sign-off of the
-renamed copy ends in SIGNOFF PASS with 30 checks passed at commit 71b9dfb, but the block is not
-signed off, since the release run itself failed and ``make check-views`` fails on the models. Figures that pass
-through an SRAM macro rest on the kit's typical-only macro views and are estimates.
+Every clock tree meets its skew and insertion limits at both corners, and the registers behind
+every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface
+budgets, below). The timing models' clock-to-output arcs are up to 9.03 ps earlier than the routed
+block's, against 2 ps, so ``make check-views`` fails on them (Output model optimism, below).
+Figures that pass through an SRAM macro rest on the kit's typical-only macro views and are
+estimates.
 
 Views
 -----
@@ -133,8 +129,8 @@ holds M7 obstructions in six vertical stripes, each a third of a sixth of the wi
 (916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
 abstract leaves them out, so that the stripes are open to the top.
 
-With the supply straps and the block's own M7 wiring, the free M7 columns of the renamed copy of
-``release_1_1`` are these, stripes included. Each starts at the VDD strap west of its stripe. Four
+With the supply straps and the block's own M7 wiring, the free M7 columns of ``release_1_2``
+are these, stripes included. Each starts at the VDD strap west of its stripe. Four
 of them end at the VSS strap east of it, and the block's own M7 wiring ends the first 0.106 um and
 the fifth 0.118 um short of that strap.
 
@@ -176,15 +172,15 @@ Power
 - VSS has 14 straps, at x = 1.308, 7.945, 19.754, 37.276, 49.085, 66.607, 78.416, 95.938, 107.747,
   125.269, 137.078, 154.600, 166.409 and 172.502 um, the plan's 14 pairs. The six VSS straps east
   of the reserved stripes, missing from earlier passes, are now present. The grid was fixed
-  before ``release_1_0``. The abstract's read-back of the renamed copy of ``release_1_1`` finds
+  before ``release_1_0``. The abstract's read-back of ``release_1_2`` finds
   14 VDD straps of use POWER and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the
   core's full height.
 - Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
   from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
-  Sign-off of the renamed copy of ``release_1_1`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
+  Sign-off of ``release_1_2`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
   on VSS, both worst at the ``u_eb3`` macros, with each rail fed at its 14 M7 pins. The top's drop
   to the block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
-- Power on the ``workload`` run of the renamed copy of ``release_1_1`` is 142.4 mW at SS,
+- Power on the ``workload`` run of ``release_1_2`` is 142.4 mW at SS,
   117.4 mW of it in the macros as above (estimate).
 
 Clocks
@@ -229,7 +225,7 @@ For the chip's tree balancing, the models' clock tree paths are the earliest and
 the block's registers, rising edge, without derate. They equal the routed block's own figures at
 each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, the
 mean at SS and the macro clock pins' offsets from the mean are from ``make own-checks``. All are
-from the renamed copy of ``release_1_1``. The chip balances its clock trees to these figures as
+from ``release_1_2``. The chip balances its clock trees to these figures as
 given.
 
 .. list-table::
@@ -293,7 +289,7 @@ block's clock at its registers (``at_mean_arrival``), so the chip's launching an
 registers must sit at that insertion delay for the budgets to hold.
 
 The block's registers behind each group of ports must lie within 5% of their clock's period of
-its mean arrival. On the renamed copy of ``release_1_1`` every group meets this at both corners.
+its mean arrival. On ``release_1_2`` every group meets this at both corners.
 The farthest register is ``u_tx_out.skid_data[197]``, 27.3 ps late at SS and 29.9 ps at FF. The
 capture output registers have one clock gate for each 64-bit slice of ``cap_data``
 (``u_capture.g_output[S].word[B]``). The ``cap_last`` and ``cap_status`` registers go with the
@@ -353,8 +349,8 @@ measured on the routed block, so they include these offsets.
      - -0.9 to +2.0
      - 250.0
 
-Sign-off measures the same spread against its own mean (271.9 ps at SS). On the renamed copy of
-``release_1_1`` its port-skew check passes on ``core_clk`` with 25.7, 26.2 and 27.7 ps at SS, TT
+Sign-off measures the same spread against its own mean (271.9 ps at SS). In ``release_1_2``
+its port-skew check passes on ``core_clk`` with 25.7, 26.2 and 27.7 ps at SS, TT
 and FF against 47.05 ps, and none of the 835 port registers is over.
 
 .. list-table::
@@ -389,7 +385,7 @@ and FF against 47.05 ps, and none of the 835 port registers is over.
      - none
      - asynchronous, at most 800 ps to the reset synchronizers inside
 
-The models' arcs on the renamed copy of ``release_1_1``, measured against each port's own clock
+The models' arcs on ``release_1_2``, measured against each port's own clock
 at the pin, at SS and FF. The routed block gives the same setup and hold to 0.01 ps. For outputs
 the model gives one clock-to-output, the latest, at 10 fF beyond the pin. The routed block's
 earliest is listed beside it, since the chip's hold checks on these outputs need it and the model
@@ -466,7 +462,7 @@ is the larger. No option of the writer or setting of the SDC changes this, so th
 2 ps limit and fails on these outputs.
 
 At 10 fF beyond the pin the models' clock to output lies below the routed block's by these
-amounts, as the read-back of the renamed copy of ``release_1_1`` measures them.
+amounts, as the read-back of ``release_1_2`` measures them.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +556,7 @@ at 0. To shift:
 ``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
 ``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
 start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
-compared bits. On the renamed copy of ``release_1_1`` the 16 chains gave 10,853 compared bits
+compared bits. On ``release_1_2`` the 16 chains gave 10,853 compared bits
 (the 9,829 flops plus 64 for each chain) and no miss.
 
 Gray pointer buses
@@ -568,7 +564,7 @@ Gray pointer buses
 
 Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
 read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
-``make own-checks`` on the renamed copy of ``release_1_1``. The delay runs from the launch
+``make own-checks`` on ``release_1_2``. The delay runs from the launch
 register's clock pin, and the skew is the spread of the bits' arrivals. The limits are 150 ps of
 skew and 800 ps a bit.
 
@@ -642,7 +638,7 @@ fails. On the renamed copy of ``release_1_1`` it took 4.1 minutes.
 
    * - part
      - what is checked
-     - ``release_1_1``, renamed copy
+     - ``release_1_2``
    * - abstract
      - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
        VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
@@ -675,9 +671,6 @@ as ``write_abstract_lef`` writes it, before the pin openings (kept as ``logs/lle
 Open
 ----
 
-- The release run ``release_1_1`` fails sign-off because its netlist cannot be read. The figures
-  above come from the renamed copy, and a clean ``make signoff`` of commit cb59f58 has not been
-  made.
 - The models give no earliest clock-to-output, and their clock to output is up to 9.03 ps
   optimistic at 10 fF, more than 2 ps on 69, 53 and 45 outputs at SS, TT and FF (Output model
   optimism, above).

@@ -124,3 +124,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,358 (54.0%)
+   * - ``release_1_2``
+     - 0659df6
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +6.2 (core_clk, func, SS)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,358 (54.0%)
