@@ -133,3 +133,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,358 (54.0%)
+   * - ``output_buffer_trial``
+     - 0659df6 (flow of 2a41d2c)
+     - global route (5_1), global-route parasitics
+     - +55.2 (after repair, with its 55 ps margin)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
