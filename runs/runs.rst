@@ -135,10 +135,10 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 24,358 (54.0%)
    * - ``output_buffer_trial``
      - 0659df6 (flow of 2a41d2c)
-     - global route (5_1), global-route parasitics
-     - +55.2 (after repair, with its 55 ps margin)
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +7.1 (core_clk, func, SS)
      - 0
-     - not read
+     - +8.2 (FF)
      - 0
-     - not run
-     - not read
+     - 0 router markers; deck 0 judged
+     - 24,372 (54.1%)

@@ -2,8 +2,13 @@ Output buffer trial
 ===================
 
 ``make signoff`` on a clean clone of commit 2a41d2c, which moves every output's port buffer to
-its pin before the first repair, on 8 threads. It ran beside the release run ``release_1_2`` and
-was judged at global route.
+its pin before the first repair, on 8 threads. It ran beside the release run ``release_1_2``. Its
+detailed route was killed for lack of memory while the release run's sign-off ran, and the same
+``make signoff`` went on in the same checkout from global route, whose database came out with the
+same md5. Routing ended with 0 violations.
+
+.. image:: layout.png
+   :width: 300
 
 Cause and fix
 -------------
@@ -26,8 +31,15 @@ deeper at global route, with one late group. The 64 registers behind
 after its neighbours'. We did not trace why that gate lies deeper; the tree stage has no step that
 holds the latest group under the insertion limit.
 
+Routed, the tree came out within its limits. Insertion fell from 381.4 ps at global route to
+339.5 ps, 39.6 ps of correlation against 30.1 ps in ``release_1_2``, and the late group is still
+the latest. Every own check passed, and the models' output arcs agree with the block to within
+0.82 ps. Sign-off fails on data-pin slew, below.
+
 Report lines
 ------------
+
+``worst_paths.txt`` has the worst path of each clock group in both modes at every corner.
 
 ::
 
@@ -35,11 +47,41 @@ Report lines
    outputs 572, driver more than 20 um from the pin: 0            (after detailed placement)
    FAIL insertion/core_clk/SS: 381.4 ps at u_capture.g_entry[2].g_slice[2].value[15]$_DFF_P_/CLK, limit 350
    PASS skew/core_clk/SS: 75.3 ps, u_tx_out.tx_data2[5]$_SDFFE_PN0P_/CLK at 306.1 to u_capture.g_entry[2].g_slice[2].value[15]$_DFF_P_/CLK at 381.4, limit 80
+                                                                  (global route)
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO list: setup WNS 7.1 ps at WC, hold WNS 8.1 ps at BC, 2 swaps, 96 s
+   PASS insertion/core_clk/SS: 339.5 ps at u_capture.g_entry[2].g_slice[2].value[15]$_DFF_P_/CLK, limit 350
+   PASS skew/core_clk/SS: 65.4 ps, u_tx_out.tx_data2[2]$_SDFFE_PN0P_/CLK at 274.1 to u_capture.g_entry[2].g_slice[2].value[15]$_DFF_P_/CLK at 339.5, limit 80
+   PASS arcs_agree: largest difference 0.00 ps on inputs (limit 0.5), 0.82 ps on outputs (limit 2.0); differing: 0
 
 Before and after
 ----------------
 
-Global route, global-route parasitics, ``make own-checks OWN_CHECKS=clock_report``.
+Global route, global-route parasitics, ``make own-checks OWN_CHECKS=clock_report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release_1_2``
+     - this run
+   * - ``core_clk`` insertion, SS (limit 350)
+     - 350.4 ps
+     - 381.4 ps
+   * - ``core_clk`` skew, SS / FF (limit 80)
+     - 52.2 / 49.7 ps
+     - 75.3 / 60.7 ps
+   * - ``core_clk`` mean register arrival, SS
+     - 324.0 ps
+     - 335.2 ps
+   * - hold buffers inserted at global route
+     - 256
+     - 343
+   * - global-route overflow
+     - 0
+     - 0
+
+Routed, after the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -50,30 +92,48 @@ Global route, global-route parasitics, ``make own-checks OWN_CHECKS=clock_report
    * - output buffers more than 20 um from their pins
      - 55
      - 0
+   * - timing models' output arcs, SS / TT / FF (limit 2)
+     - 7.53 / 7.90 / 9.03 ps
+     - within 0.82 ps at each
    * - ``core_clk`` insertion, SS (limit 350)
-     - 350.4 ps
-     - 381.4 ps
+     - 320.3 ps
+     - 339.5 ps
    * - ``core_clk`` skew, SS / FF (limit 80)
-     - 52.2 / 49.7 ps
-     - 75.3 / 60.7 ps
-   * - ``core_clk`` mean register arrival, SS
-     - 324.0 ps
-     - 335.2 ps
+     - 53.0 / 48.1 ps
+     - 65.4 / 56.4 ps
    * - transmit port registers from the mean, SS
-     - -25.0 to +26.4 ps
-     - -29.0 to +14.1 ps
-   * - hold buffers inserted at global route
-     - 256
-     - 343
-   * - global-route overflow
-     - 0
-     - 0
+     - -25.6 to +27.3 ps
+     - -29.8 to +21.0 ps
+   * - capture port registers from the mean, SS
+     - -17.5 to +7.9 ps
+     - -13.4 to +10.2 ps
+   * - macro clock pins from the mean, SS
+     - -22.3 to +5.3 ps
+     - -27.3 to +7.2 ps
+   * - setup / hold WNS from the ECO's extraction
+     - +6.2 / +6.7 ps
+     - +7.1 / +8.1 ps
+   * - ``make own-checks``, ``make scan-shift``, ``make views``
+     - pass, pass, fail
+     - pass, pass, pass
+
+Its sign-off command ends::
+
+   SIGNOFF FAIL lle (not signed off): 28 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` fails because the committed views are release 1.2's. ``electrical`` fails on data-pin
+slew at SS in both modes: 3 pins over Liberty's 320 ps, worst 328.6 ps at ``_81044_/B``. All three
+hang on ``net9060``, which the placement repair buffer ``place9061`` (BUFx5) drives to 9 loads
+spread up to 47 um from it. That is the class of miss that the 20% slew margin closed in
+``release_1_0``, where the global-route estimate rated such a net below sign-off's figure. We did
+not trace why this net escaped the margin.
 
 What failed or went unchecked
 -----------------------------
 
-- Global route reads ``core_clk`` insertion about 30 ps above the routed figure (350.4 against
-  320.3 ps in ``release_1_2``), so the routed insertion of this layout would lie near the 350 ps
-  limit.
+- The routed insertion of 339.5 ps leaves 10.5 ps to the limit, against 29.7 ps in
+  ``release_1_2``.
 - The move is taken out of release 1.2 (4f986b3), because a layout of its own needs its views and
-  figures committed and compared by another full run.
+  figures committed and compared by another full run, and this layout misses data-pin slew.
+- Its sign-off compared ``record`` against release 1.2's figures, so its figures were not
+  recorded in ``runs/signoff.csv``.
