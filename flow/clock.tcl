@@ -121,6 +121,13 @@ proc worst_sink_slew {net} {
   return $worst
 }
 
+proc move_inputs {inputs net} {
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
+}
+
 # LEAF BUFFERS
 # The tree builder left the leaf buffers of the capture entry slices beside their clock gate, 20 to
 # 32 um from the registers they drive, and those leaf wires gave up to 74 ps of clock-pin slew at
@@ -246,6 +253,92 @@ foreach leaf $split_leaves {
 }
 puts "Long leaf nets: [llength $split_leaves] split, $leaf_index buffers added"
 
+# REGISTER TRUNK
+# The tree builder delays each clock's register tree with a chain of delay buffers ahead of its
+# root, to meet its latest gated branch. On the placement of run output_buffer_trial it put four
+# there, one more than in release_1_2, and the registers on the trunk came 5.5 ps after the
+# gated ones. The steps below can delay an early gate but cannot bring a whole trunk forward, so
+# the chain loses a buffer at a time while the trunk's registers stay within the early gate
+# limit of the gated registers' mean.
+set trunk_early_limit 12.0
+
+proc trunk_register_pins {net} {
+  set pins {}
+  set nets [list $net]
+  foreach driver [tree_drivers [$net getName]] {
+    lappend nets [$driver getNet]
+  }
+  foreach leaf $nets {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  return $pins
+}
+
+proc register_means {clock trunk} {
+  set inside 0.0
+  set inside_count 0
+  set outside 0.0
+  set outside_count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[dict exists $trunk [get_full_name $pin]]} {
+      set inside [expr {$inside + $arrival}]
+      incr inside_count
+    } else {
+      set outside [expr {$outside + $arrival}]
+      incr outside_count
+    }
+  }
+  if {!$inside_count || !$outside_count} {
+    return {}
+  }
+  return [list [expr {$inside / $inside_count}] [expr {$outside / $outside_count}]]
+}
+
+estimate_parasitics -placement
+set trunk_buffers 0
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set root [[lle_block] findInst clkbuf_regs_0_$clock]
+  if {$root eq "NULL"} continue
+  set trunk [trunk_register_pins [[$root findITerm Y] getNet]]
+  while 1 {
+    set means [register_means $clock $trunk]
+    if {![llength $means]} break
+    set delay [[[$root findITerm A] getNet] getFirstOutput]
+    if {$delay eq "NULL" || ![string match delaybuf_* [[$delay getInst] getName]]} break
+    set delay [$delay getInst]
+    set feed [[$delay findITerm A] getNet]
+    set net [[$delay findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    move_inputs $loads $feed
+    estimate_parasitics -placement
+    lassign [register_means $clock $trunk] trunk_mean gated_mean
+    if {$trunk_mean < $gated_mean - $trunk_early_limit} {
+      move_inputs $loads $net
+      estimate_parasitics -placement
+      break
+    }
+    set name [$delay getName]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    puts [format "Register trunk of %s: %s taken out, trunk registers %.1f to %.1f ps, gated registers %.1f ps" \
+      $clock $name [lindex $means 0] $trunk_mean $gated_mean]
+    incr trunk_buffers
+  }
+}
+global_connect
+puts "Register trunk: $trunk_buffers delay buffers taken out"
+
 # MACRO CLOCK PINS
 # Each macro clock pin gets a BUFx12f of its own at the pin, fed from the net two levels above
 # the earliest leaf buffer within 40 um, so that the pin stands about one buffer stage ahead of
@@ -359,13 +452,6 @@ proc group_offset {inputs mean} {
   return $worst
 }
 
-proc move_inputs {inputs net} {
-  foreach input $inputs {
-    $input disconnect
-    $input connect $net
-  }
-}
-
 estimate_parasitics -placement
 set late_buffers 0
 foreach clock_object [all_clocks] {
@@ -453,9 +539,12 @@ puts "Late leaves: $late_buffers buffers added"
 # 30 ps before the core_clk mean, and those of one capture entry slice 25 ps after it. A gate
 # whose registers arrive more than 12 ps before the mean of its clock gets a BUFx12f in front of
 # its clock pin, placed at the gate, and up to three in a row, each kept only while the registers
-# stay within 12 ps after the mean. The buffer drives one pin a few microns away, so the estimate
-# holds once routed. A gate more than 12 ps late whose clock pin is the only load of a buffer is
-# fed from that buffer's input instead, where that brings its registers nearer the mean.
+# stay before the mean. The buffer drives one pin a few microns away, but the gated slice nets
+# behind it read 15 ps slower routed than on placement: in run output_buffer_trial a third buffer
+# that took the registers of u_capture.g_entry[2].g_slice[2] from 12.9 ps before the mean to
+# 1.4 ps after it made them the latest of the block, 35.6 ps after the routed mean. A gate more
+# than 12 ps late whose clock pin is the only load of a buffer is fed from that buffer's input
+# instead, where that brings its registers nearer the mean.
 set gate_early_limit 12.0
 set gate_pad_most 3
 set ::pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
@@ -544,7 +633,7 @@ foreach clock_object [all_clocks] {
     foreach entry $padded {
       lassign $entry gate pins buffer before
       set after [gate_offset $pins $mean]
-      if {$after > $gate_early_limit} {
+      if {$after > 0.0} {
         unpad_input [$gate findITerm CLK] $buffer
         incr undone
         continue
