@@ -74,7 +74,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 55
 
 # In run fourth_pass the global-route estimate gave a 101 um scan hop 281 ps of slew and sign-off
-# 337 ps, over Liberty's 320. repair_design at placement and global route keeps 20% clear.
+# 337 ps, over Liberty's 320. repair_design at placement keeps 20% clear, and flow/route.tcl
+# raises the slew margin to 30% for the repair after global route.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

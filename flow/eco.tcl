@@ -173,6 +173,170 @@ foreach name [concat $data_drivers $clock_drivers] {
   try_slower $name
 }
 puts "ECO hold: $hold_swaps of $hold_trials swaps kept"
+
+# SLEW AND CAPACITANCE
+# Every pin over its slew limit and every driver over its capacitance limit, at WC and BC, as the
+# timer rates them on the ECO's own extraction. A report line that does not parse stops the stage.
+proc electrical_misses {} {
+  set misses {}
+  foreach corner {WC BC} {
+    foreach {kind check} {slew -max_slew capacitance -max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types $check -violators -corner $corner
+      set report [sta::redirect_string_end]
+      foreach line [split $report "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^max (slew|capacitance)$|^Pin\s+Limit\s|^-+$} $line]} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> \
+            pin limit value slack]} {
+          utl::error FLW 946 "ECO $kind check at $corner: line not understood: $line"
+        }
+        lappend misses [list $pin $kind $corner $value $limit]
+      }
+    }
+  }
+  return $misses
+}
+
+proc miss_pins {misses} {
+  set pins {}
+  foreach miss $misses {
+    dict set pins [lindex $miss 0] 1
+  }
+  return [dict size $pins]
+}
+
+# The cell that drives a pin over its limit, or NULL where a port drives it. The checks print
+# names without the database's escapes, so the pin is found through the timer.
+proc miss_driver {pin_name} {
+  set pin [sta::get_port_pin_error pin $pin_name]
+  if {[get_property $pin is_port]} {
+    set net [[sta::sta_to_db_port [get_ports $pin_name]] getNet]
+  } else {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+    set net [$iterm getNet]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  return [$driver getInst]
+}
+
+proc misses_of {instance misses} {
+  set found {}
+  foreach miss $misses {
+    if {[miss_driver [lindex $miss 0]] eq $instance} {
+      lappend found $miss
+    }
+  }
+  return $found
+}
+
+proc worst_ratio {misses} {
+  set worst 0.0
+  foreach miss $misses {
+    lassign $miss pin kind corner value limit
+    set worst [expr {max($worst, $value / $limit)}]
+  }
+  return $worst
+}
+
+# The worst slew miss of a list, and that pin's slew now at the worse of the two corners
+proc worst_slew_change {misses} {
+  set worst {}
+  foreach miss $misses {
+    lassign $miss pin kind corner value limit
+    if {$kind eq "slew" && ($worst eq "" || $value > [lindex $worst 1])} {
+      set worst [list $pin $value]
+    }
+  }
+  if {$worst eq ""} {
+    return "no slew miss"
+  }
+  lassign $worst pin value
+  set sta_pin [sta::get_port_pin_error pin $pin]
+  set now [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+  return [format "%s from %.2f to %.2f ps" $pin $value $now]
+}
+
+# A driver steps up to faster flavours of its own layout until its loads are clear. Each step is
+# kept while setup at WC stays at 5 ps or above, and hold at BC at 0 ps or above, or else no
+# worse than before the step. A larger drive strength has another layout and would need
+# placement and routing, which this stage does not do.
+set faster [dict create R L L SL]
+
+proc try_faster {instance} {
+  set original [$instance getMaster]
+  set kept $original
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [$original getName] -> flavour]} {
+    return 0
+  }
+  set own [misses_of $instance [electrical_misses]]
+  while {[llength $own] && [dict exists $::faster $flavour]} {
+    set flavour [dict get $::faster $flavour]
+    set twin [flavour_master $original $flavour]
+    if {$twin eq "NULL" || ![same_layout $original $twin]} continue
+    set setup_before [worst_slack -max -corner WC]
+    set hold_before [worst_slack -min -corner BC]
+    $instance swapMaster $twin
+    set after [misses_of $instance [electrical_misses]]
+    if {[worst_slack -max -corner WC] < min(5.0, $setup_before) ||
+        [worst_slack -min -corner BC] < min(0.0, $hold_before) ||
+        [worst_ratio $after] >= [worst_ratio $own]} {
+      $instance swapMaster $kept
+      continue
+    }
+    puts [format "ECO slew swap %s: %s to %s, %s, %d of %d misses left" [$instance getName] \
+      [$kept getName] [$twin getName] [worst_slew_change $own] [llength $after] [llength $own]]
+    set kept $twin
+    set own $after
+  }
+  return [expr {$kept ne $original}]
+}
+
+set misses [electrical_misses]
+set slew_limit [sta::max_slew_check_limit]
+set capacitance_limit [sta::max_capacitance_check_limit]
+if {!($slew_limit > 0.0 && $slew_limit < 1e6 && $capacitance_limit > 0.0 && $capacitance_limit < 1e6)} {
+  utl::error FLW 948 "ECO slew: the libraries give no slew or capacitance limit to check"
+}
+puts [format "ECO slew check: worst slew slack %.2f ps of %.2f, worst capacitance slack %.2f fF of %.2f" \
+  [sta::max_slew_check_slack] $slew_limit [sta::max_capacitance_check_slack] $capacitance_limit]
+set drivers {}
+foreach miss $misses {
+  lassign $miss pin kind corner value limit
+  set driver [miss_driver $pin]
+  set driver_name "a port"
+  set clock_pin [sta::is_clock [sta::get_port_pin_error pin $pin]]
+  if {$driver ne "NULL"} {
+    set driver_name [$driver getName]
+    if {!$clock_pin && $driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  puts [format "ECO %s miss at %s: %s %.2f, limit %.2f, driven by %s%s" $kind $corner $pin $value \
+    $limit $driver_name [expr {$clock_pin ? ", on a clock tree, which this step does not swap" : ""}]]
+}
+set pins_before [miss_pins $misses]
+
+set slew_swaps 0
+foreach driver $drivers {
+  incr slew_swaps [try_faster $driver]
+}
+set misses [electrical_misses]
+puts "ECO slew: $pins_before pins over before, [miss_pins $misses] after, $slew_swaps drivers swapped"
+foreach miss $misses {
+  lassign $miss pin kind corner value limit
+  puts [format "ECO %s still over at %s: %s %.2f, limit %.2f" $kind $corner $pin $value $limit]
+}
+# A pin still over is left to sign-off's electrical check, so that the run goes on to GDS.
+if {[llength $misses]} {
+  utl::warn FLW 947 "ECO slew: [miss_pins $misses] pins stay over their slew or capacitance limits"
+}
 report_eco_timing after
 report_checks -path_delay max -corner WC -group_path_count 5 -format end
 report_checks -path_delay min -corner BC -group_path_count 5 -format end
