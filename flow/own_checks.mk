@@ -49,3 +49,23 @@ own-checks:
 own-checks-faults:
 	@$(OWN_CHECKS_LIBRARIES) || { echo "FAIL own-checks-faults: the flow's Liberty lists cannot be read"; exit 1; }; \
 	$(OWN_CHECKS_ENV) LLE_FAULTS_WORK=$(OWN_CHECKS_DIR)/faults bash tests/faults/own_checks_faults.sh $(FAULTS)
+
+# MACRO TIMING
+# Macro clock lead, read and input path slack and the hold cells at the macro inputs, at SS and FF.
+# A report alone: it fails only where a section finds nothing or a session does not run.
+MACRO_TIMING_DIR ?= $(OWN_CHECKS_DIR)/macro_timing
+
+.PHONY: macro-timing
+
+macro-timing:
+	@mkdir -p $(MACRO_TIMING_DIR)
+	@$(OWN_CHECKS_LIBRARIES) || { echo "FAIL macro-timing: the flow's Liberty lists cannot be read"; exit 1; }; \
+	report=$(MACRO_TIMING_DIR)/macro_timing.txt; \
+	$(OWN_CHECKS_ENV) LLE_WORK=$(MACRO_TIMING_DIR) openroad -no_splash -exit $(CURDIR)/scripts/macro_timing.tcl > $$report 2>&1; \
+	status=$$?; \
+	grep -h -E "^(FAIL|SUMMARY)" $$report; \
+	if [ $$status -ne 0 ] || ! tail -1 $$report | grep -q "^macro_timing: .* 0 failed$$"; then \
+	  echo "FAIL macro_timing: exit $$status, last line '$$(tail -1 $$report)', report $$report"; \
+	  exit 1; \
+	fi; \
+	echo "PASS macro_timing: $$(tail -1 $$report | sed 's/^[^:]*: //'), report $$report"
