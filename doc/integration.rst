@@ -59,8 +59,15 @@ and then the read-back sessions running side by side.
 Each model is written from the ``func`` SDC without its ``set_driving_cell`` lines, since
 ``write_timing_model`` would count the clock port's driving cell into every arc. The models carry
 no derate and no uncertainty: the top applies its own 5% OCV and uncertainty to the block's arcs.
-The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so a top that reads
-them needs that file or its own version of the procedure.
+The delivered SDCs stand alone and source nothing. ``make views`` writes them from the block's
+own constraints with every port budget resolved against the routed tree. Each
+``at_mean_arrival`` becomes the words it gives there, ``-clock CLOCK -reference_pin PIN``, the
+clocks are propagated, and ``scan_en`` is held at 0 in ``func`` as in sign-off. Each PIN is the
+clock pin of one of the clock's own registers (never a macro), the one that ``at_mean_arrival``
+picks in sign-off's SS and FF sessions, which load one corner each. Where the two sessions pick
+different registers, the SDC names the register whose early and late arrivals lie nearest those
+of both picks. Its header gives that difference for each clock, which bounds how far a port's
+slack with the SDC can lie from sign-off's.
 
 The LEF and the three models are also committed under ``views/``, from the same copy, and the
 sign-off command compares them with the ones just built. After a new routed database, we copy

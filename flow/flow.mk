@@ -59,15 +59,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
 	$(ORFS) do-route
 
 # ECO
-# The last setup and hold misses of the routed database are mended by swapping cells between
-# flavours of one layout, so no wire moves. Extraction, the choice of swaps and the swaps each
-# run in a session of their own on the routed 5_3_fillcell.odb, and the last writes over
-# 5_route.odb, which finish reads.
+# The last setup and hold misses of the routed database, and any pin over its slew or capacitance
+# limit, are mended by swapping cells between flavours of one layout, so no wire moves.
+# Extraction, the choice of swaps and the swaps each run in a session of their own on the routed
+# 5_3_fillcell.odb, and the last writes over 5_route.odb, which finish reads.
 $(FLOW_RESULTS)/5_4_eco.done: $(FLOW_RESULTS)/5_route.odb flow/extract.tcl flow/eco.tcl \
   flow/eco_apply.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	grep -q "^Extraction done: " $(FLOW_LOGS)/5_4_extract.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^ECO slew: " $(FLOW_LOGS)/5_4_eco.log
 	grep -q "^ECO list: " $(FLOW_LOGS)/5_4_eco.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	grep -q "^ECO done: " $(FLOW_LOGS)/5_4_eco_apply.log
@@ -109,8 +110,8 @@ flow-check:
 	exit $$failed
 
 # SIGN-OFF
-# The flow to GDS, the project's own scripts and the hand-off views on the final layout, and the
-# sign-off command.
+# The flow to GDS, the project's own scripts, the hand-off views and the macro timing report on the
+# final layout, and the sign-off command.
 # Every part runs before the target fails, and each keeps its log under build/signoff_logs.
 SIGNOFF_LOGS := $(CURDIR)/build/signoff_logs
 
@@ -122,7 +123,7 @@ scan-shift:
 signoff: $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(SIGNOFF_LOGS); \
 	failed=0; \
-	for part in own-checks scan-shift views; do \
+	for part in own-checks scan-shift views macro-timing; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
 	    echo "PASS $$part"; \
 	  else \
@@ -142,13 +143,32 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 VIEWS ?= $(CURDIR)/build/views
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
 VIEWS_INPUTS := 6_final.odb 6_final.spef 6_final.v 6_final.gds scan_chains.txt
+
+# Sessions run four at a time. Each is VIEW:CORNER:MODE, and an SDC is written from the clock
+# arrivals of its mode at SS and FF, the corners that sign-off times.
+VIEWS_JOBS ?= 4
+VIEWS_SESSIONS := abstract $(foreach corner,$(VIEWS_CORNERS),model:$(corner)) \
+  $(foreach mode,$(VIEWS_MODES),arrivals:SS:$(mode) arrivals:FF:$(mode))
+VIEWS_SDC_SESSIONS := $(foreach mode,$(VIEWS_MODES),constraints::$(mode))
 
 # The kit's LEFs, which the netlist links against, as ORFS lists them
 VIEWS_KIT = kit=$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS) && \
   export LLE_TECH_LEF="$$(echo "$$kit" | sed -n 's/^TECH_LEF: //p')" && \
   export LLE_CELL_LEFS="$$(echo "$$kit" | sed -n 's/^SC_LEF: //p') $$(echo "$$kit" | sed -n 's/^ADDITIONAL_LEFS: //p')" && \
   test -n "$$LLE_TECH_LEF"
+
+# Shell functions that run a list of sessions, VIEWS_JOBS at a time, and name a session's log
+VIEWS_QUEUE = in_turn() { \
+    runner=$$1; shift; \
+    for session in "$$@"; do \
+      while [ $$(jobs -rp | wc -l) -ge $(VIEWS_JOBS) ]; do wait -n; done; \
+      $$runner $$session & \
+    done; \
+    wait; \
+  }; \
+  log_name() { IFS=: read -r name corner mode <<< "$$1"; echo $$name$${corner:+_$$corner}$${mode:+_$$mode}; }
 
 .PHONY: views check-views
 
@@ -162,16 +182,21 @@ views:
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/lle.v; \
 	cp $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS)/lle_scan_chains.txt; \
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/lle_$$corner.spef; done; \
-	cp constraints/lle_func.sdc constraints/lle_shift.sdc $(VIEWS)/; \
-	for view in abstract $(VIEWS_CORNERS); do \
-	  case $$view in SS) libraries=$$WC_LIB_FILES;; TT) libraries=$$TC_LIB_FILES;; FF) libraries=$$BC_LIB_FILES;; *) libraries=;; esac; \
-	  LLE_VIEW=$$view LLE_VIEW_LIBRARIES="$$libraries" LLE_VIEWS=$(VIEWS) LLE_RESULTS=$(VIEWS_RESULTS) \
-	    LLE_ROOT=$(CURDIR) openroad -no_splash -exit $(CURDIR)/flow/views.tcl > $(VIEWS)/logs/views_$$view.log 2>&1 & \
-	done; \
-	wait; \
+	rm -f $(VIEWS)/lle_*.sdc $(VIEWS)/logs/arrivals_*.txt; \
+	$(VIEWS_QUEUE); \
+	run_view() { \
+	  IFS=: read -r view corner mode <<< "$$1"; \
+	  case $$corner in SS) libraries=$$WC_LIB_FILES;; TT) libraries=$$TC_LIB_FILES;; FF) libraries=$$BC_LIB_FILES;; *) libraries=;; esac; \
+	  LLE_VIEW=$$view LLE_VIEW_CORNER=$$corner LLE_VIEW_MODE=$$mode LLE_VIEW_LIBRARIES="$$libraries" \
+	    LLE_VIEWS=$(VIEWS) LLE_RESULTS=$(VIEWS_RESULTS) LLE_ROOT=$(CURDIR) \
+	    openroad -no_splash -exit $(CURDIR)/flow/views.tcl > $(VIEWS)/logs/views_$$(log_name $$1).log 2>&1; \
+	}; \
+	in_turn run_view $(VIEWS_SESSIONS); \
+	in_turn run_view $(VIEWS_SDC_SESSIONS); \
 	failed=0; \
-	for view in abstract $(VIEWS_CORNERS); do \
-	  grep -q "^View lle.*written" $(VIEWS)/logs/views_$$view.log || { echo "FAIL views: $$view, see $(VIEWS)/logs/views_$$view.log"; failed=1; }; \
+	for session in $(VIEWS_SESSIONS) $(VIEWS_SDC_SESSIONS); do \
+	  log=$(VIEWS)/logs/views_$$(log_name $$session).log; \
+	  grep -q "^View lle.* written\|^Clock arrivals .* written" $$log || { echo "FAIL views: $$session, see $$log"; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ]
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views
@@ -179,26 +204,31 @@ views:
 
 # READ-BACK
 # Each view read as the top would read it, one session a part: the abstract, the netlist linked
-# against the kit, each SDC on the netlist, and each corner's model held to the routed block's
-# own port timing. A part passes only when its log ends with no failure.
-VIEWS_CHECKS := lef:SS netlist:SS sdc:SS:func sdc:SS:shift block:SS block:TT block:FF
+# against the kit, each SDC on the netlist, each corner's model held to the routed block's own
+# port timing, and each SDC's port slacks held to those of the block's own constraints at SS
+# and FF. A part passes only when its log ends with no failure.
+VIEWS_CHECKS := lef:SS netlist:SS sdc:SS:func sdc:SS:shift block:SS block:TT block:FF \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,SS FF,slack_view:$(corner):$(mode) slack_own:$(corner):$(mode)))
+VIEWS_LATER_CHECKS := $(foreach corner,$(VIEWS_CORNERS),liberty:$(corner)) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,SS FF,slack_compare:$(corner):$(mode)))
 
 check-views:
 	@mkdir -p $(VIEWS)/check
 	@$(OWN_CHECKS_LIBRARIES) && $(VIEWS_KIT) || { echo "FAIL check-views: the flow's library and LEF lists cannot be read"; exit 1; }; \
+	$(VIEWS_QUEUE); \
 	run_part() { \
 	  IFS=: read -r part corner mode <<< "$$1"; \
-	  tool=openroad; case $$part in liberty|sdc) tool=sta;; esac; \
+	  tool=openroad; case $$part in liberty|sdc|slack_compare) tool=sta;; esac; \
 	  LLE_CHECK_PART=$$part LLE_CHECK_CORNER=$$corner LLE_CHECK_MODE=$$mode LLE_VIEWS=$(VIEWS) \
-	    LLE_RESULTS=$(VIEWS_RESULTS) $$tool -no_splash -exit $(CURDIR)/scripts/check_views.tcl \
-	    > $(VIEWS)/check/$$part$${corner:+_$$corner}$${mode:+_$$mode}.log 2>&1; \
+	    LLE_RESULTS=$(VIEWS_RESULTS) LLE_ROOT=$(CURDIR) $$tool -no_splash -exit $(CURDIR)/scripts/check_views.tcl \
+	    > $(VIEWS)/check/$$(log_name $$1).log 2>&1; \
 	}; \
-	for check in $(VIEWS_CHECKS); do run_part $$check & done; wait; \
-	for corner in $(VIEWS_CORNERS); do run_part liberty:$$corner & done; wait; \
+	in_turn run_part $(VIEWS_CHECKS); \
+	in_turn run_part $(VIEWS_LATER_CHECKS); \
 	failed=0; \
-	for check in $(VIEWS_CHECKS) $(foreach corner,$(VIEWS_CORNERS),liberty:$(corner)); do \
+	for check in $(VIEWS_CHECKS) $(VIEWS_LATER_CHECKS); do \
 	  IFS=: read -r part corner mode <<< "$$check"; \
-	  log=$(VIEWS)/check/$$part$${corner:+_$$corner}$${mode:+_$$mode}.log; \
+	  log=$(VIEWS)/check/$$(log_name $$check).log; \
 	  grep -h "^FAIL" $$log; \
 	  if tail -1 $$log | grep -q "^check_views $$part $$corner: [1-9][0-9]* checked, 0 failed$$"; then \
 	    echo "PASS check-views $$check: $$(tail -1 $$log | sed 's/^[^:]*: //')"; \

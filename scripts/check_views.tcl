@@ -390,6 +390,134 @@ switch $part {
     foreach line [split [string trim $text] \n] { if {![regexp {(?i)warning} $line]} { puts "NOTE $line" } }
   }
 
+  slack_view -
+  slack_own {
+    # PORT SLACK
+    # One mode at one corner as sign-off times it, on the routed database with the corner's
+    # parasitics. slack_view reads the hand-off SDC in a session that refuses source, so the
+    # file must stand alone. slack_own reads the block's own SDC, which sources the sign-off
+    # installation's sdc.tcl, as the flow does. Each port's worst setup and hold slack goes to
+    # a file for slack_compare.
+    set mode [setting LLE_CHECK_MODE func]
+    foreach library [corner_libraries $corner] {
+      read_liberty $library
+    }
+    read_db $::env(LLE_RESULTS)/6_final.odb
+    read_spef $views/lle_$corner.spef
+    if {$part eq "slack_view"} {
+      set sdc $views/lle_$mode.sdc
+      rename source sdc_source
+      proc source {args} { error "source $args: the hand-off SDC sources nothing" }
+    } else {
+      set sdc $::env(LLE_ROOT)/constraints/lle_$mode.sdc
+      set ::clock_tree_built 1
+    }
+    set read [expr {![catch { read_sdc $sdc } message]}]
+    if {$part eq "slack_view"} {
+      rename source ""
+      rename sdc_source source
+    }
+    check read_$mode $read "$sdc at $corner: [expr {$read ? "read" : $message}]"
+    if {!$read} finish
+    set propagated [lmap clock [all_clocks] { if {[$clock is_propagated]} continue; get_name $clock }]
+    check propagated_$mode [expr {![llength $propagated]}] "clocks not propagated: $propagated"
+
+    # Worst slack of the paths from an input or to an output, INF where there is none. The
+    # timer's own pin slack is not used, since it ignores case analysis at a constant port. A
+    # clock port gives the worst slack of the paths its clock captures.
+    proc worst_slack {args} {
+      set worst INF
+      foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        set slack [expr {[$path slack] * 1e12}]
+        if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+      }
+      return $worst
+    }
+    set sources {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] { dict lappend sources [get_full_name $source] $clock }
+    }
+    set figures [open $work/${part}_${corner}_$mode.txt w]
+    set timed 0
+    dict for {port direction} $ports {
+      set slacks {}
+      foreach side {max min} {
+        if {[dict exists $sources $port]} {
+          set worst INF
+          foreach clock [dict get $sources $port] {
+            set slack [worst_slack -to $clock -path_delay $side]
+            if {$worst eq "INF" || $slack ne "INF" && $slack < $worst} { set worst $slack }
+          }
+        } elseif {$direction eq "input"} {
+          set worst [worst_slack -from [get_ports $port] -path_delay $side]
+        } else {
+          set worst [worst_slack -to [get_ports $port] -path_delay $side]
+        }
+        lappend slacks $worst
+      }
+      if {$slacks ne "INF INF"} { incr timed }
+      puts $figures "$port $slacks"
+    }
+    close $figures
+    check slack_$mode [expr {$timed > 0}] "$timed of [dict size $ports] ports with a path, in ${part}_${corner}_$mode.txt"
+  }
+
+  slack_compare {
+    # CONSTRAINTS AGAINST THE BLOCK'S OWN
+    # Every port's worst setup and hold slack with the hand-off SDC must equal the one with the
+    # block's own SDC within 0.5 ps, or LLE_SLACK_TOLERANCE_PS. A port with a path on one side
+    # only fails, as does a port missing from either file.
+    set mode [setting LLE_CHECK_MODE func]
+    set tolerance [setting LLE_SLACK_TOLERANCE_PS 0.5]
+    set slacks {}
+    foreach side {view own} {
+      set file $work/slack_${side}_${corner}_$mode.txt
+      if {![file exists $file]} {
+        check slack_files 0 "no [file tail $file]"
+        finish
+      }
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        dict set slacks $side [lindex $line 0] [lrange $line 1 2]
+      }
+      close $channel
+    }
+
+    set missing {}
+    set one_sided {}
+    set unconstrained 0
+    set compared 0
+    set differing {}
+    foreach kind {setup hold} { set largest($kind) [list 0.0 ""] }
+    dict for {port direction} $ports {
+      if {![dict exists $slacks view $port] || ![dict exists $slacks own $port]} {
+        lappend missing $port
+        continue
+      }
+      foreach kind {setup hold} view [dict get $slacks view $port] own [dict get $slacks own $port] {
+        if {$view eq "INF" && $own eq "INF"} {
+          incr unconstrained
+          continue
+        }
+        if {$view eq "INF" || $own eq "INF"} {
+          lappend one_sided "$port $kind ([join [lmap slack [list $view $own] { expr {$slack eq "INF" ? $slack : [format %.3f $slack]} }] { / }])"
+          continue
+        }
+        incr compared
+        set difference [expr {abs($view - $own)}]
+        if {$difference > [lindex $largest($kind) 0]} {
+          set largest($kind) [list $difference [format "%s (%.3f / %.3f)" $port $view $own]]
+        }
+        if {$difference > $tolerance} { lappend differing [format "%s %s %.3f / %.3f" $port $kind $view $own] }
+      }
+    }
+    check slack_ports_$mode [expr {![llength $missing] && ![llength $one_sided]}] \
+      "$compared slacks compared on [dict size $ports] ports, $unconstrained without a path on either side; missing [llength $missing] [lrange $missing 0 9]; a path on one side only [llength $one_sided] [lrange $one_sided 0 9]"
+    check slack_agree_$mode [expr {![llength $differing] && $compared > 0}] [format \
+      "largest difference, hand-off / own (ps): setup %.3f at %s, hold %.3f at %s; over %.1f ps: %d %s" \
+      {*}$largest(setup) {*}$largest(hold) $tolerance [llength $differing] [lrange $differing 0 9]]
+  }
+
   block {
     # ROUTED BLOCK
     # Port timing of the routed block at one corner, stated as the model states it: no driving
