@@ -142,3 +142,21 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,372 (54.1%)
+   * - ``tree_depth_trials`` (``trunk``)
+     - 0659df6 (flow of e0b2742, 4 threads)
+     - global route (5_1), global-route parasitics
+     - +45.4 (core_clk, after repair)
+     - 0
+     - +15.0 (after repair)
+     - 0
+     - not run
+     - not read
+   * - ``slew_margin_trial``
+     - 0659df6 (flow of b4dbc67 on the routes of ``output_buffer_trial``)
+     - global route (5_1) and the ECO stage, not routed again
+     - +55.2 (global route), +7.1 (ECO's extraction)
+     - 0
+     - +15.0 (global route), +8.1 (ECO's extraction)
+     - 0
+     - not run
+     - not read
