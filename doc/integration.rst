@@ -28,8 +28,8 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views`` and reads
 each one back (``make check-views``, below). It runs no stage of the flow, so it follows
 ``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
-On the renamed copy of ``release_1_1`` it took about 5.3 minutes, with the four writing sessions
-and then the read-back sessions running side by side.
+On ``release_1_2`` it took about 13 minutes, with the writing sessions and then the read-back
+sessions running four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +63,19 @@ The delivered SDCs stand alone and source nothing. ``make views`` writes them fr
 own constraints with every port budget resolved against the routed tree. Each
 ``at_mean_arrival`` becomes the words it gives there, ``-clock CLOCK -reference_pin PIN``, the
 clocks are propagated, and ``scan_en`` is held at 0 in ``func`` as in sign-off. Each PIN is the
-clock pin of one of the clock's own registers (never a macro), the one that ``at_mean_arrival``
-picks in sign-off's SS and FF sessions, which load one corner each. Where the two sessions pick
-different registers, the SDC names the register whose early and late arrivals lie nearest those
-of both picks. Its header gives that difference for each clock, which bounds how far a port's
-slack with the SDC can lie from sign-off's.
+clock pin of one of the clock's own registers (never a macro), the one nearest the clock's mean
+arrival that ``at_mean_arrival`` picks in a session that loads one corner, as sign-off's do.
+SS, TT and FF can pick different registers, and OpenSTA keeps one reference pin per port and clock
+edge, so each SDC holds the pins of all three corners and uses those of the corner that the
+reader names in the Tcl variable ``lle_corner`` before reading the file::
+
+   set lle_corner FF
+   read_sdc lle_func.sdc
+
+The value is ``SS``, ``TT`` or ``FF``, and without one of them the read stops with an error. With
+the corner set, every port's setup and hold slack equals sign-off's at that corner (Read-back,
+below). A session that loads several corners reads the file once, with one corner's pins, so its
+port slacks at the other corners are not exact.
 
 The LEF and the three models are also committed under ``views/``, from the same copy, and the
 sign-off command compares them with the ones just built. After a new routed database, we copy
@@ -657,10 +665,18 @@ fails. On the renamed copy of ``release_1_1`` it took 4.1 minutes.
      - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
      - passes: 60,082 instances, 20 macros, every cell in Liberty
    * - constraints
-     - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef``, no warning in the read, the six
-       clocks defined; the first timing update's warnings are listed
-     - passes in both modes, no warning; worst setup and hold +6.2 and +28.5 ps (``func``),
+     - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef`` and ``lle_corner`` set to ``SS``,
+       no warning in the read, the six clocks defined; the first timing update's warnings are
+       listed
+     - passes in both modes, no warning; worst setup and hold +6.2 and +27.5 ps (``func``),
        +300.0 and +29.1 ps (``shift``)
+   * - port slacks
+     - each SDC read on the routed database with the corner's SPEF and ``lle_corner`` set, in a
+       session that refuses ``source``; every port's worst setup and hold slack equals the one
+       with the block's own constraints, read as sign-off reads them, within 0.5 ps at SS, TT and
+       FF, one corner a session
+     - passes in both modes at every corner, 1,784 slacks in ``func`` and 1,220 in ``shift``, all
+       identical
    * - models
      - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
        clock tree paths, every data input's setup and hold and every data output's clock to

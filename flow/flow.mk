@@ -147,10 +147,10 @@ VIEWS_MODES := func shift
 VIEWS_INPUTS := 6_final.odb 6_final.spef 6_final.v 6_final.gds scan_chains.txt
 
 # Sessions run four at a time. Each is VIEW:CORNER:MODE, and an SDC is written from the clock
-# arrivals of its mode at SS and FF, the corners that sign-off times.
+# arrivals of its mode at each corner, one corner a session as sign-off reads them.
 VIEWS_JOBS ?= 4
 VIEWS_SESSIONS := abstract $(foreach corner,$(VIEWS_CORNERS),model:$(corner)) \
-  $(foreach mode,$(VIEWS_MODES),arrivals:SS:$(mode) arrivals:FF:$(mode))
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),arrivals:$(corner):$(mode)))
 VIEWS_SDC_SESSIONS := $(foreach mode,$(VIEWS_MODES),constraints::$(mode))
 
 # The kit's LEFs, which the netlist links against, as ORFS lists them
@@ -205,12 +205,12 @@ views:
 # READ-BACK
 # Each view read as the top would read it, one session a part: the abstract, the netlist linked
 # against the kit, each SDC on the netlist, each corner's model held to the routed block's own
-# port timing, and each SDC's port slacks held to those of the block's own constraints at SS
-# and FF. A part passes only when its log ends with no failure.
+# port timing, and each SDC's port slacks held to those of the block's own constraints at
+# every corner. A part passes only when its log ends with no failure.
 VIEWS_CHECKS := lef:SS netlist:SS sdc:SS:func sdc:SS:shift block:SS block:TT block:FF \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,SS FF,slack_view:$(corner):$(mode) slack_own:$(corner):$(mode)))
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),slack_view:$(corner):$(mode) slack_own:$(corner):$(mode)))
 VIEWS_LATER_CHECKS := $(foreach corner,$(VIEWS_CORNERS),liberty:$(corner)) \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,SS FF,slack_compare:$(corner):$(mode)))
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),slack_compare:$(corner):$(mode)))
 
 check-views:
 	@mkdir -p $(VIEWS)/check

@@ -120,8 +120,7 @@ if {$view eq "abstract"} {
   # CLOCK ARRIVALS
   # One mode at one corner, read as sign-off reads it: the block's own SDC on the routed
   # database with clocks propagated. The file lists the register clock pin that at_mean_arrival
-  # picked for each clock, and the early and late arrival of the rising edge at every register
-  # clock pin, for the constraints session.
+  # picked for each clock, for the constraints session.
   set mode $::env(LLE_VIEW_MODE)
   set corner $::env(LLE_VIEW_CORNER)
   foreach library $::env(LLE_VIEW_LIBRARIES) {
@@ -133,24 +132,16 @@ if {$view eq "abstract"} {
   unset -nocomplain ::env(LLE_SCAN_EN_FREE)
   read_sdc $::env(LLE_ROOT)/constraints/lle_$mode.sdc
 
-  # A pin's properties can be stale until a full timing update
-  report_worst_slack -max
-  report_worst_slack -min
-
   set picks {}
   foreach key [array names ::clock_arrival::chosen] {
     regexp {^([^,]+),(.*)$} $key -> clock pin
     dict lappend picks $clock $pin
   }
   set output [open $views/logs/arrivals_${mode}_$corner.txt w]
-  dict for {clock pins} $picks {
+  foreach clock [lsort [dict keys $picks]] {
+    set pins [dict get $picks $clock]
     if {[llength $pins] != 1} { error "at_mean_arrival picked [llength $pins] pins for $clock: $pins" }
     puts $output [list pick $clock [lindex $pins 0]]
-    foreach pin [all_registers -clock_pins -rise_clock $clock] {
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-      puts $output [list pin $clock [get_full_name $pin] \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-    }
   }
   close $output
   puts "Clock arrivals of $mode at $corner written: [lsort [dict keys $picks]]"
@@ -159,68 +150,34 @@ if {$view eq "abstract"} {
 
   # CONSTRAINTS
   # The block's own SDC with every at_mean_arrival replaced by the words that it gives on the
-  # routed tree, so that the top reads the file alone. Sign-off times SS and FF, one corner a
-  # session, and at_mean_arrival then picks the register nearest the mean at that one corner.
-  # The two sessions need not pick the same register, and with both corners loaded it picks a
-  # third, whose early and late arrivals can differ from either pick's by more than a
-  # picosecond. The picks are therefore taken from the SS and FF arrivals sessions. Where the
-  # two agree, that pin is the reference. Otherwise it is the register whose early and late
-  # arrivals at SS and at FF lie nearest those of the corner's own pick, and a port's slack with
-  # the written SDC can differ from sign-off's by up to that distance, which the file's header
-  # gives for each clock.
+  # routed tree, so that the top reads the file alone. at_mean_arrival picks the register
+  # nearest the clock's mean at the corner loaded, and the sessions of SS, TT and FF need not
+  # pick the same one. OpenSTA keeps one reference pin per port and clock edge, so the file
+  # holds each corner's picks and takes those of the corner that the reader names.
   set mode $::env(LLE_VIEW_MODE)
   set source constraints/lle_$mode.sdc
+  set corners {SS TT FF}
 
   set picks {}
-  set arrivals {}
-  foreach corner {SS FF} {
+  foreach corner $corners {
     set input [open $views/logs/arrivals_${mode}_$corner.txt]
     while {[gets $input line] >= 0} {
-      switch [lindex $line 0] {
-        pick { dict set picks [lindex $line 1] $corner [lindex $line 2] }
-        pin { dict set arrivals [lindex $line 1] [lindex $line 2] $corner [lrange $line 3 4] }
-      }
+      if {[lindex $line 0] ne "pick"} { error "arrivals_${mode}_$corner.txt: unexpected line '$line'" }
+      dict set picks [lindex $line 1] $corner [lindex $line 2]
     }
     close $input
   }
 
   # REFERENCE PINS
-  set references {}
-  set distances {}
   foreach clock [lsort [dict keys $picks]] {
-    set corners [dict get $picks $clock]
-    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
-      error "$clock has a pick at [dict keys $corners] only"
-    }
-    set candidates [dict get $arrivals $clock]
-    set order [lsort -unique [list [dict get $corners SS] [dict get $corners FF]]]
-    lappend order {*}[lsort [dict keys $candidates]]
-    set chosen ""
-    set distance 1e9
-    foreach pin $order {
-      if {![dict exists $candidates $pin SS] || ![dict exists $candidates $pin FF]} continue
-      set apart 0.0
-      foreach corner {SS FF} {
-        set goal [dict get $candidates [dict get $corners $corner] $corner]
-        foreach time [dict get $candidates $pin $corner] target $goal {
-          set apart [expr {max($apart, abs($time - $target))}]
-        }
-      }
-      if {$apart < $distance} {
-        set chosen $pin
-        set distance $apart
-      }
-    }
-    if {$chosen eq ""} { error "$clock: no register clock pin with arrivals at SS and FF" }
-    dict set references $clock $chosen
-    dict set distances $clock $distance
-    puts [format "Reference pin of %s: %s, arrivals within %.2f ps of the SS pick %s and the FF pick %s" \
-      $clock $chosen $distance [dict get $corners SS] [dict get $corners FF]]
+    set missing [lmap corner $corners { if {[dict exists $picks $clock $corner]} continue; set corner }]
+    if {[llength $missing]} { error "$clock has no pick at $missing" }
+    puts "Reference pins of $clock: [join [lmap corner $corners { list $corner [dict get $picks $clock $corner] }] {, }]"
   }
 
   proc reference {clock} {
-    if {![dict exists $::references $clock]} { error "no reference pin for $clock" }
-    return "\[list -clock $clock -reference_pin \[get_pins {[dict get $::references $clock]}\]\]"
+    if {![dict exists $::picks $clock]} { error "no reference pin for $clock" }
+    return "\[list -clock $clock -reference_pin \[get_pins \[dict get \$reference_pins $clock\]\]\]"
   }
 
   # RESOLVED TEXT
@@ -281,13 +238,26 @@ if {$view eq "abstract"} {
 
   set output [open $views/lle_$mode.sdc w]
   puts $output "# [generated "$source and the routed database"]"
-  puts $output "# Each -reference_pin is the register clock pin that at_mean_arrival picks on the routed"
-  puts $output "# tree with SS alone and with FF alone loaded, as sign-off times the block. Where the two"
-  puts $output "# differ, it is the register whose early and late arrivals lie nearest theirs at both corners."
-  puts $output "# Largest difference from the picks' arrivals, by clock (ps):"
-  foreach clock [lsort [dict keys $distances]] {
-    puts $output [format "#   %-9s %5.2f" $clock [dict get $distances $clock]]
+  puts $output ""
+  puts $output "# CORNER"
+  puts $output "# Each port budget counts from the register nearest its clock's mean arrival, which differs"
+  puts $output "# by corner, so the reader sets lle_corner to the corner of the analysis first."
+  puts $output "if {!\[info exists lle_corner\] || \$lle_corner ni {$corners}} {"
+  puts $output "  error \"lle_$mode.sdc: set lle_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end] before reading this file\""
+  puts $output "}"
+  puts $output ""
+  puts $output "# REFERENCE PINS"
+  puts $output "# By corner and clock, as the block's own constraints pick them on the routed tree with"
+  puts $output "# that one corner loaded"
+  puts $output "set reference_pins \[dict get {"
+  foreach corner $corners {
+    puts $output "  $corner {"
+    foreach clock [lsort [dict keys $picks]] {
+      puts $output [format "    %-9s %s" $clock [list [dict get $picks $clock $corner]]]
+    }
+    puts $output "  }"
   }
+  puts $output "} \$lle_corner\]"
   puts $output ""
   puts $output [join $written \n]
   close $output

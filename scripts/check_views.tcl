@@ -359,7 +359,8 @@ switch $part {
   sdc {
     # CONSTRAINTS
     # Each mode's SDC read by itself on the netlist with the corner's parasitics, as after the
-    # clock tree. Warnings of the first timing update are listed apart from those of the read.
+    # clock tree, with lle_corner naming the corner. Warnings of the first timing update are
+    # listed apart from those of the read.
     set mode [setting LLE_CHECK_MODE func]
     foreach library [corner_libraries $corner] {
       read_liberty $library
@@ -368,6 +369,7 @@ switch $part {
     link_design lle_top
     read_spef $views/lle_$corner.spef
     set ::clock_tree_built 1
+    set ::lle_corner $corner
     sta::redirect_string_begin
     set read [expr {![catch { read_sdc $views/lle_$mode.sdc } message]}]
     set text [sta::redirect_string_end]
@@ -394,10 +396,10 @@ switch $part {
   slack_own {
     # PORT SLACK
     # One mode at one corner as sign-off times it, on the routed database with the corner's
-    # parasitics. slack_view reads the hand-off SDC in a session that refuses source, so the
-    # file must stand alone. slack_own reads the block's own SDC, which sources the sign-off
-    # installation's sdc.tcl, as the flow does. Each port's worst setup and hold slack goes to
-    # a file for slack_compare.
+    # parasitics. slack_view reads the hand-off SDC with lle_corner set to the corner, in a
+    # session that refuses source, so the file must stand alone. slack_own reads the block's
+    # own SDC, which sources the sign-off installation's sdc.tcl, as the flow does. Each
+    # port's worst setup and hold slack goes to a file for slack_compare.
     set mode [setting LLE_CHECK_MODE func]
     foreach library [corner_libraries $corner] {
       read_liberty $library
@@ -406,6 +408,7 @@ switch $part {
     read_spef $views/lle_$corner.spef
     if {$part eq "slack_view"} {
       set sdc $views/lle_$mode.sdc
+      set ::lle_corner $corner
       rename source sdc_source
       proc source {args} { error "source $args: the hand-off SDC sources nothing" }
     } else {
@@ -532,6 +535,7 @@ switch $part {
     rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {}
     set ::clock_tree_built 1
+    set ::lle_corner $corner
     read_sdc $views/lle_func.sdc
     read_spef $views/lle_$corner.spef
 
