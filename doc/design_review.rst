@@ -3,7 +3,8 @@ Design review
 
 Two rounds of review of the plan, before design work, each found faults by working a concrete case
 through it. R1 to R8 come from the first round and S1 to S5 from the second, whose fixes are
-written into ``doc/interface.rst``. Bench runs are named by their ``+test=`` argument.
+written into ``doc/interface.rst``. T1 comes from the review of a later change of the plan, the
+lead of the macro clock pins, with figures from runs ``release_1_2`` and ``output_buffer_trial``. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +125,16 @@ written into ``doc/interface.rst``. Bench runs are named by their ``+test=`` arg
        reset delays the clearing of its half of each crossing until the far copy has asserted.
      - ``reset_alone``, ``reset_all`` (random start, each cycle of a transfer between clocks),
        sign-off check ``crossings``
+   * - T1
+     - The plan put the ``core_clk`` macro clock pins about 40 ps ahead of the register mean. In
+       run ``output_buffer_trial`` the registers arrive from 274.1 to 339.5 ps at SS around a mean
+       of 303.9 ps, so a macro pin more than 44.4 ps ahead takes the skew with macros past 80 ps.
+       The routed pins spread over 34.5 ps, and a 40 ps mean lead puts the earliest 57 ps ahead,
+       with 92.7 ps of skew.
+     - moderate
+     - The tree keeps the pins near 20 ps ahead on placement (routed from 7 ps behind to 27 ps
+       ahead at SS), and the hold buffers of the repair meet the macros' hold, 74 cells (7.5 um2)
+       for macro pins alone. With the 10% macro derate, read setup keeps +88 ps and input setup
+       +182 ps at SS, on typical-only macro views.
+     - ``make macro-timing`` (lead, slacks and hold cells by macro class, SS and FF), the clock
+       report (skew with macro pins), run ``release_1_3``

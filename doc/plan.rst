@@ -616,10 +616,54 @@ Clock trees
   ones.
 - The macros' clock pins are disconnected before CTS. Afterwards each gets a ``BUFx12f`` of its
   own at the pin, fed from the net two levels above the nearest leaf buffer. Hung straight on leaf
-  nets, the pins came up to 99 ps late with 190 ps of slew. The skew limit counts the macro pins,
-  so a pin more than 20 ps ahead of the register mean gets up to two buffers in front of its own,
-  which leaves it about one buffer stage ahead and covers part of the macros' 50 ps hold. Taking
-  the feed one level lower instead loaded a branch net and made its registers 9 ps later.
+  nets, the pins came up to 99 ps late with 190 ps of slew. Taking the feed one level lower
+  instead loaded a branch net and made its registers 9 ps later.
+- The skew limit counts the macro pins, so a pin more than 20 ps ahead of the register mean on
+  placement gets up to two buffers in front of its own. Routed, the ``core_clk`` macro pins stand
+  from 7 ps behind to 27 ps ahead of the mean at SS (runs ``release_1_2`` and
+  ``output_buffer_trial``).
+- We first planned the ``core_clk`` macro pins about 40 ps ahead, to cover most of the macros'
+  50 ps input hold. We do not aim for that lead. With the registers spread as routed, a macro pin
+  more than 44 to 53 ps ahead takes the skew past 80 ps, and the routed macro pins spread over 28
+  to 35 ps, so a mean lead of 40 ps gives 76 to 93 ps of skew at SS. The hold buffers of the
+  repair cover the macros' hold instead. The table gives the macro timing report's figures, with
+  the macros' 10% derate, on typical-only macro views, so each slack through a macro is an
+  estimate.
+
+.. list-table:: ``core_clk`` macros, routed
+   :header-rows: 1
+
+   * - figure
+     - ``release_1_2``
+     - ``output_buffer_trial``
+   * - macro pins ahead of the register mean, SS / FF
+     - -5.3 to 22.3 / -14.1 to 18.2 ps
+     - -7.2 to 27.3 / -10.5 to 19.7 ps
+   * - largest lead within 80 ps of skew, SS / FF
+     - 52.7 / 50.1 ps
+     - 44.4 / 45.3 ps
+   * - worst read path setup, SS
+     - +88.0 ps
+     - +127.3 ps
+   * - worst read path hold, FF
+     - +156.3 ps
+     - +155.3 ps
+   * - worst input path setup, SS
+     - +186.7 ps
+     - +182.2 ps
+   * - worst input path hold, FF
+     - +6.7 ps
+     - +11.5 ps
+   * - hold cells in the fan-in of the inputs, of which for macro pins alone
+     - 114 (11.3 um2), 71 (7.0 um2)
+     - 119 (12.0 um2), 74 (7.5 um2)
+
+- A lead would give the read paths and the input hold more margin, and take the same from the
+  input setup and the read hold. Every one of these is met without it, and the block's worst
+  ``core_clk`` setup paths run between ``tx_gen`` registers through no macro. The 74 hold cells
+  that serve macro pins alone are 3% of the block's 2,383. The lane-side write clocks are not part
+  of this choice. Their macro pins stand 8 to 27 ps ahead of their lane's registers, and 199 to 211
+  hold cells (20 to 22 um2) serve their inputs alone, on paths with over 560 ps of setup slack.
 - The tree builder left the leaf buffers of the capture slices beside their clock gate, up to
   32 um from their registers. A leaf buffer more than 10 um from the centre of its registers is
   moved there. After that, a leaf net whose registers span more than 60 um is cut in groups of
@@ -628,10 +672,17 @@ Clock trees
   west corners, come late. A leaf whose registers arrive more than 15 ps after the clock's mean
   gets, with the other late leaves of its branch, a buffer of its own fed one or two levels higher
   and placed beside the cell it skips.
+- The tree builder delays the register tree, the registers behind no clock gate, with a chain of
+  delay buffers ahead of its root to meet its latest gated branch. The chain loses a buffer at a
+  time while the register tree's mean stays within 12 ps of the gated registers' mean, since the
+  later steps can delay a gate but not the whole register tree. On the placement of release 1.3
+  two of four came out.
 - The tree builder balances each gated branch with delay buffers in steps of one buffer, which
   left the registers of some capture slices up to 30 ps before or after the mean. A gate more than
-  12 ps early gets up to three buffers in front of its clock pin, at the gate. A gate more than
-  12 ps late whose clock pin is the only load of a delay buffer is fed from ahead of that buffer.
+  12 ps early gets up to three buffers in front of its clock pin, at the gate, each kept only
+  while its registers stay before the mean, because the gated slice nets read slower routed than
+  on placement. A gate more than 12 ps late whose clock pin is the only load of a delay buffer is
+  fed from ahead of that buffer.
 - We judge trees on global-route parasitics. On run ``fourth_pass`` they read skew within 2 ps of
   the routed figure, on run ``release_1_0`` 12 ps low, and insertion 30 to 37 ps high on both.
   Placement parasitics had misjudged the clock gates that runs ``third_pass`` and ``fourth_pass``
@@ -690,10 +741,13 @@ elastic buffers would put ``core_clk`` across every boundary.
   (``flow/extract.tcl``), the choice of swaps (``flow/eco.tcl``) and the swaps themselves
   (``flow/eco_apply.tcl``) each run in a session of their own, since a database written after
   extraction or after the resizer's trials had lost routed wires. A swap is made only where
-  outline and pin shapes match.
+  outline and pin shapes match. The same stage steps the driver of any pin still over its slew or
+  capacitance limit to a faster flavour.
 - The command's clock figures are a mean latency over registers alone. The project's own scripts
   measure the largest insertion and the skew per domain with macro clock pins included, and the
-  port-group offset from the mean, at every corner.
+  port-group offset from the mean, at every corner. ``make macro-timing`` reports each macro clock
+  pin's lead and the macros' read and input path slacks at SS and FF. It judges no limit, and
+  fails where a corner, a section or a path cannot be read.
 - They also measure what the command does not: the skew and delay of every bit of the eight Gray
   pointer buses at both corners (at most 150 ps bit to bit and 800 ps a bit), the SLVT share (at
   most 35% of instances), outline and utilization, pin sides, the M7 reservation, the scan chains,

@@ -39,6 +39,12 @@ Trials
 - ``gated_roots`` (dropped): as ``trunk``, and each gated branch's root buffer moved from its gate
   to the centre of its leaf buffers (19 moved). The clock gate then drives the longer wire, the
   trunk lost only one buffer, and the latest register came 25 ps later than with ``trunk``.
+- ``gated_split`` (not in release 1.3): as ``trunk``, and a gated root net whose leaf buffers span
+  more than 40 um is cut in two, the far half on a copy of the root buffer beside it, fed from the
+  gate (57 copies). The far leaves of the capture slices came in, and skew fell by 8.8 ps at SS.
+  Each gate now drives two buffers, the gated registers came 3 ps later on placement, the trunk
+  kept three delay buffers, and the latest register is a trunk register, 363.1 ps at global route.
+  This trial ran while the release run was in detailed routing, so release 1.3 has ``trunk``.
 
 ::
 
@@ -61,35 +67,49 @@ Global route, global-route parasitics, SS unless marked:
      - ``output_buffer_trial``
      - ``trunk``
      - ``gated_roots``
+     - ``gated_split``
    * - ``core_clk`` mean register arrival
      - 335.2 ps
      - 321.2 ps
      - 328.6 ps
+     - 332.1 ps
    * - insertion (limit 350)
      - 381.4 ps
      - 366.2 ps
      - 391.1 ps
+     - 363.1 ps
    * - skew, SS / FF (limit 80)
      - 75.3 / 60.7 ps
      - 68.7 / 59.6 ps
      - 94.5 / 79.2 ps
+     - 59.9 / 54.9 ps
    * - transmit port registers from the mean
      - not read
      - -17.9 to +24.1 ps
      - -24.1 to +16.1 ps
+     - -14.2 to +26.6 ps
    * - capture port registers from the mean
      - not read
      - -17.5 to +9.8 ps
      - -19.4 to +3.5 ps
+     - -12.9 to +8.1 ps
+   * - register trunk delay buffers taken out
+     - none (no such step)
+     - 2
+     - 1
+     - 1
    * - early-gate buffers
      - 31
      - 5
+     - 6
      - 6
    * - hold buffers inserted at global route
      - 343
      - 328
      - 487
+     - 309
    * - global-route overflow
+     - 0
      - 0
      - 0
      - 0
@@ -97,9 +117,9 @@ Global route, global-route parasitics, SS unless marked:
 What failed or went unchecked
 -----------------------------
 
-- Insertion at global route stays over 350 ps with ``trunk``. The latest registers are those of
-  ``g_entry[0].g_slice[2]``, behind the far leaf of its gated net, 45 ps after the mean. Global
-  route read the whole tree about 30 ps later than routing did in both earlier runs, and this
-  group about 11 ps later again.
+- Insertion at global route stays over 350 ps in all three trials. With ``trunk`` the latest
+  registers are those of ``g_entry[0].g_slice[2]``, behind the far leaf of its gated net, 45 ps
+  after the mean. Global route read the whole tree about 30 ps later than routing did in both
+  earlier runs, and this group about 11 ps later again.
 - The trials ran on 4 threads with the 20% slew margin at global route, so their placement and
   tree are not the release run's.
