@@ -2,16 +2,16 @@ name,figure,value
 lle,bench_nak_replay_cycles,6
 lle,bench_rx_cycles_per_flit,8
 lle,bench_tx_cycles_per_flit,8
-lle,cell_area_um2,9846.75
+lle,cell_area_um2,9876.55
 lle,core_area_um2,45525
 lle,die_area_um2,46470.9
 lle,excepted_endpoints,776
 lle,exceptions,27
-lle,hold_slack_ns,0.006667
+lle,hold_slack_ns,0.004687
 lle,max_delays_ns,0.8
 lle,period_ns,0.941
-lle,power_mw,142.354
-lle,setup_slack_ns,0.006196
+lle,power_mw,142.416
+lle,setup_slack_ns,0.01089
 lle,synth_cells,53650
 lle,timed_endpoints,44103
-lle,wire_length_um,738012
+lle,wire_length_um,739993
