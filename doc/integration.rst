@@ -8,17 +8,17 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-The block is signed off in release 1.2. The release run ``release_1_2`` (``runs/release_1_2``) is
-``make signoff`` on a clean checkout of commit 0659df6, from synthesis to GDS and the sign-off
-command, and ends in SIGNOFF PASS with 30 checks passed. Its layout is the one that release 1.1
-measured on a copy of its routed database with 35 pad buffers renamed, and every figure of that
-copy came out again. The views in ``views/`` are built from it, and sign-off found them equal to
-the run's own.
+These notes describe release 1.3. The release run ``release_1_3`` (``runs/release_1_3``) is
+``make signoff`` on a clean checkout of commit 85c2cdd, from synthesis to GDS and the sign-off
+command. Its sign-off command failed only ``rebuilt``, since the committed views were release
+1.2's. With this run's views committed, the sign-off command passes on the same layout, and the
+views in ``views/`` are this run's. The hand-off SDCs described below come from a later commit
+and were read back on the same layout (Read-back, below).
 
 Every clock tree meets its skew and insertion limits at both corners, and the registers behind
 every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface
-budgets, below). The timing models' clock-to-output arcs are up to 9.03 ps earlier than the routed
-block's, against 2 ps, so ``make check-views`` fails on them (Output model optimism, below).
+budgets, below). The timing models' clock-to-output arcs lie within 0.87 ps of the routed block's,
+against 2 ps (Output model optimism, below).
 Figures that pass through an SRAM macro rest on the kit's typical-only macro views and are
 estimates.
 
@@ -28,8 +28,8 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views`` and reads
 each one back (``make check-views``, below). It runs no stage of the flow, so it follows
 ``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
-On ``release_1_2`` it took about 13 minutes, with the writing sessions and then the read-back
-sessions running four at a time.
+On the layout of ``release_1_3``, at commit 209b0f7, it took about 13 minutes, with the writing
+sessions and then the read-back sessions running four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +144,11 @@ holds M7 obstructions in six vertical stripes, each a third of a sixth of the wi
 (916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
 abstract leaves them out, so that the stripes are open to the top.
 
-With the supply straps and the block's own M7 wiring, the free M7 columns of ``release_1_2``
-are these, stripes included. Each starts at the VDD strap west of its stripe. Four
-of them end at the VSS strap east of it, and the block's own M7 wiring ends the first 0.106 um and
-the fifth 0.118 um short of that strap.
+With the supply straps and the block's own M7 wiring, the free M7 columns of ``release_1_3``
+are these, stripes included. Each runs from the VDD strap west of its stripe to the VSS strap
+east of it, except where the block's own M7 wiring comes closer. That wiring starts the first
+column 0.119 um and the fourth 0.126 um east of the VDD strap, and ends the first 0.106 um short
+of the VSS strap.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +157,8 @@ the fifth 0.118 um short of that strap.
      - free column around it (um)
      - free width (um)
    * - 9.777 to 19.554
-     - 9.577 to 19.648
-     - 10.071
+     - 9.696 to 19.648
+     - 9.952
    * - 39.108 to 48.885
      - 38.908 to 49.085
      - 10.177
@@ -165,16 +166,16 @@ the fifth 0.118 um short of that strap.
      - 68.239 to 78.416
      - 10.177
    * - 97.770 to 107.547
-     - 97.570 to 107.747
-     - 10.177
+     - 97.696 to 107.747
+     - 10.051
    * - 127.101 to 136.878
-     - 126.901 to 136.960
-     - 10.059
+     - 126.901 to 137.078
+     - 10.177
    * - 156.432 to 166.209
      - 156.232 to 166.409
      - 10.177
 
-Smaller free columns lie between them, 91.916 um or 1,430 tracks (52.0%) free in all.
+Smaller free columns lie between them, 95.373 um or 1,484 tracks (54.0%) free in all.
 
 Power
 -----
@@ -187,15 +188,15 @@ Power
 - VSS has 14 straps, at x = 1.308, 7.945, 19.754, 37.276, 49.085, 66.607, 78.416, 95.938, 107.747,
   125.269, 137.078, 154.600, 166.409 and 172.502 um, the plan's 14 pairs. The six VSS straps east
   of the reserved stripes, missing from earlier passes, are now present. The grid was fixed
-  before ``release_1_0``. The abstract's read-back of ``release_1_2`` finds
+  before ``release_1_0``. The abstract's read-back of ``release_1_3`` finds
   14 VDD straps of use POWER and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the
   core's full height.
 - Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
   from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
-  Sign-off of ``release_1_2`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
+  Sign-off of ``release_1_3`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
   on VSS, both worst at the ``u_eb3`` macros, with each rail fed at its 14 M7 pins. The top's drop
   to the block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
-- Power on the ``workload`` run of ``release_1_2`` is 142.4 mW at SS,
+- Power on the ``workload`` run of ``release_1_3`` is 142.4 mW at SS,
   117.4 mW of it in the macros as above (estimate).
 
 Clocks
@@ -240,7 +241,7 @@ For the chip's tree balancing, the models' clock tree paths are the earliest and
 the block's registers, rising edge, without derate. They equal the routed block's own figures at
 each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, the
 mean at SS and the macro clock pins' offsets from the mean are from ``make own-checks``. All are
-from ``release_1_2``. The chip balances its clock trees to these figures as
+from ``release_1_3``. The chip balances its clock trees to these figures as
 given.
 
 .. list-table::
@@ -253,47 +254,48 @@ given.
      - register mean SS (ps)
      - macro clock pins from the mean, SS / FF (ps)
    * - ``core_clk``
-     - 225.3 to 287.4
-     - 157.0 to 209.2
-     - 320.3 / 227.0
-     - 293.0
-     - -22.3 to +5.3 / -18.2 to +14.1
+     - 224.2 to 290.2
+     - 152.8 to 208.6
+     - 323.3 / 226.5
+     - 289.0
+     - -23.2 to -10.2 / -15.4 to -0.6
    * - ``rx_clk0``
-     - 57.9 to 70.8
-     - 39.7 to 49.7
-     - 87.2 / 58.0
-     - 82.6
-     - -12.9 to -9.9 / -11.2 to -8.1
+     - 57.9 to 71.4
+     - 39.6 to 50.2
+     - 87.6 / 58.5
+     - 82.3
+     - -12.8 to -9.9 / -11.1 to -8.1
    * - ``rx_clk1``
-     - 51.9 to 65.9
-     - 35.6 to 48.0
-     - 90.6 / 59.8
-     - 86.9
-     - -22.5 to -21.4 / -17.0 to -15.9
+     - 51.6 to 67.3
+     - 35.0 to 47.8
+     - 92.0 / 59.7
+     - 87.3
+     - -23.0 to -22.0 / -17.1 to -15.9
    * - ``rx_clk2``
-     - 50.6 to 68.5
-     - 34.1 to 50.4
-     - 94.4 / 63.3
-     - 88.5
-     - -24.6 to -22.4 / -19.0 to -16.5
+     - 50.5 to 69.7
+     - 33.4 to 51.8
+     - 95.5 / 64.7
+     - 88.9
+     - -25.1 to -23.4 / -19.7 to -17.7
    * - ``rx_clk3``
-     - 51.6 to 70.4
-     - 35.1 to 52.5
-     - 96.0 / 64.9
-     - 90.7
-     - -25.4 to -22.8 / -20.0 to -17.3
+     - 52.2 to 70.0
+     - 36.2 to 52.4
+     - 94.8 / 64.4
+     - 89.8
+     - -25.7 to -23.5 / -20.5 to -18.2
    * - ``ring_clk``
-     - 61.2 to 70.5
-     - 42.1 to 49.5
-     - 89.4 / 58.2
-     - 87.4
+     - 62.4 to 73.0
+     - 42.9 to 50.9
+     - 93.8 / 60.3
+     - 91.5
      - no macro
 
 The ``core_clk`` tree meets both of the block's limits at both corners. Its skew with the macros
-is 53.0 ps at SS against 80 ps, from ``u_rx_flit.check_word[63]`` at 267.3 ps to
-``u_tx_out.skid_data[197]`` at 320.3 ps, and that latest arrival is 29.7 ps under the 350 ps
-insertion limit. At FF the skew is 48.1 ps and the insertion 227.0 ps. The five lane and ring
-trees meet both limits at both corners.
+is 57.5 ps at SS against 80 ps. The earliest clock pin is the macro pin
+``u_replay.g_bank[0].u_low.u_macro/clk`` at 265.8 ps and the latest the register
+``u_capture.g_entry[0].g_slice[2].value[17]`` at 323.3 ps, 26.7 ps under the 350 ps insertion
+limit. At FF the skew is 52.2 ps and the insertion 226.5 ps. The five lane and ring trees meet
+both limits at both corners.
 
 Interface budgets
 -----------------
@@ -304,8 +306,9 @@ block's clock at its registers (``at_mean_arrival``), so the chip's launching an
 registers must sit at that insertion delay for the budgets to hold.
 
 The block's registers behind each group of ports must lie within 5% of their clock's period of
-its mean arrival. On ``release_1_2`` every group meets this at both corners.
-The farthest register is ``u_tx_out.skid_data[197]``, 27.3 ps late at SS and 29.9 ps at FF. The
+its mean arrival. On ``release_1_3`` every group meets this at both corners.
+The farthest registers are in the transmit group, ``u_tx_out.tx_data3[44]`` 20.7 ps early at SS
+and ``u_tx_out.tx_data0[44]`` 25.7 ps late at FF. The
 capture output registers have one clock gate for each 64-bit slice of ``cap_data``
 (``u_capture.g_output[S].word[B]``). The ``cap_last`` and ``cap_status`` registers go with the
 slice of bits 127 to 64, as ``g_output[1].g_control.last`` and ``word_status``, and the netlist
@@ -324,48 +327,48 @@ measured on the routed block, so they include these offsets.
    * - ``tx_*``
      - ``core_clk``
      - 523
-     - -25.6 to +27.3
-     - -11.0 to +29.9
+     - -20.7 to +18.5
+     - -13.7 to +25.7
      - 47.0
    * - ``cap_*``
      - ``core_clk``
      - 292
-     - -17.5 to +7.9
-     - -13.6 to +12.4
+     - -17.2 to +7.7
+     - -14.1 to +5.0
      - 47.0
    * - lane 0
      - ``rx_clk0``
      - 65
-     - -3.2 to +4.6
-     - -3.1 to +4.2
+     - -3.4 to +5.3
+     - -3.3 to +4.9
      - 50.0
    * - lane 1
      - ``rx_clk1``
      - 65
-     - -2.3 to +3.7
-     - -2.5 to +4.1
+     - -3.2 to +4.7
+     - -3.4 to +4.0
      - 50.0
    * - lane 2
      - ``rx_clk2``
      - 65
-     - -5.7 to +5.9
-     - -5.9 to +6.4
+     - -6.1 to +6.6
+     - -6.4 to +7.1
      - 50.0
    * - lane 3
      - ``rx_clk3``
      - 65
-     - -3.5 to +5.3
-     - -4.3 to +5.8
+     - -2.6 to +5.0
+     - -3.4 to +5.4
      - 50.0
    * - ``ring_*``
      - ``ring_clk``
      - 66
-     - -0.5 to +2.0
-     - -0.9 to +2.0
+     - -0.6 to +1.9
+     - -1.1 to +1.8
      - 250.0
 
-Sign-off measures the same spread against its own mean (271.9 ps at SS). In ``release_1_2``
-its port-skew check passes on ``core_clk`` with 25.7, 26.2 and 27.7 ps at SS, TT
+Sign-off measures the same spread against its own mean (268 ps at SS). In ``release_1_3``
+its port-skew check passes on ``core_clk`` with 20.9, 20.5 and 23.6 ps at SS, TT
 and FF against 47.05 ps, and none of the 835 port registers is over.
 
 .. list-table::
@@ -400,7 +403,7 @@ and FF against 47.05 ps, and none of the 835 port registers is over.
      - none
      - asynchronous, at most 800 ps to the reset synchronizers inside
 
-The models' arcs on ``release_1_2``, measured against each port's own clock
+The models' arcs on ``release_1_3``, measured against each port's own clock
 at the pin, at SS and FF. The routed block gives the same setup and hold to 0.01 ps. For outputs
 the model gives one clock-to-output, the latest, at 10 fF beyond the pin. The routed block's
 earliest is listed beside it, since the chip's hold checks on these outputs need it and the model
@@ -417,67 +420,69 @@ does not carry it.
      - block FF (ps)
    * - ``rx_data0[5]``
      - setup / hold to ``rx_clk0``
-     - 81.2 / -38.2
-     - 81.2 / -38.2
-     - 28.6 / -9.6
-     - 28.6 / -9.6
+     - 80.1 / -37.2
+     - 80.1 / -37.2
+     - 27.9 / -8.8
+     - 27.9 / -8.8
    * - ``ring_in_data[3]``
      - setup / hold to ``ring_clk``
-     - 94.4 / -54.4
-     - 94.4 / -54.4
-     - 34.5 / -15.4
-     - 34.5 / -15.4
+     - 92.2 / -51.7
+     - 92.2 / -51.7
+     - 32.9 / -13.7
+     - 32.9 / -13.7
    * - ``tx_ready``
      - setup / hold to ``core_clk``
-     - 82.6 / 186.8
-     - 82.6 / 186.8
-     - 55.9 / 137.9
-     - 55.9 / 137.9
+     - 91.6 / 178.7
+     - 91.6 / 178.7
+     - 46.3 / 129.8
+     - 46.3 / 129.8
    * - ``cap_ready``
      - setup / hold to ``core_clk``
-     - 37.9 / 161.3
-     - 37.9 / 161.3
-     - 1.0 / 130.0
-     - 1.0 / 130.0
+     - 39.4 / 155.9
+     - 39.4 / 155.9
+     - 2.8 / 123.9
+     - 2.8 / 123.9
    * - ``tx_data0[5]``
      - ``core_clk`` to output, latest / earliest
-     - 387.0
-     - 387.5 / 360.7
-     - 248.4
-     - 248.9 / 236.7
+     - 421.9
+     - 422.4 / 393.0
+     - 273.8
+     - 274.3 / 260.7
    * - ``cap_data[0]``
      - ``core_clk`` to output, latest / earliest
-     - 384.1
-     - 387.3 / 360.8
-     - 241.6
-     - 244.2 / 233.1
+     - 410.2
+     - 410.7 / 383.2
+     - 252.9
+     - 253.3 / 242.9
    * - ``ring_out_data[3]``
      - ``ring_clk`` to output, latest / earliest
-     - 199.7
-     - 200.1 / 183.0
-     - 114.0
-     - 114.5 / 108.8
+     - 202.2
+     - 202.7 / 185.6
+     - 115.2
+     - 115.7 / 110.2
 
 - The hold figures of ``tx_ready`` and ``cap_ready`` are large because the block's ``core_clk``
   tree is about 290 ps deep. With the chip's registers balanced to the block's mean, the SDC's
   hold of 0 ps is what the chip must meet.
-- In the routed block a port's earliest clock-to-output lies up to 34.1 ps (SS) and 17.1 ps (FF)
+- In the routed block a port's earliest clock-to-output lies up to 32.8 ps (SS) and 18.2 ps (FF)
   below its latest. A chip hold check that takes the model alone is optimistic by up to that much.
-- The models are optimistic on outputs, as below.
+- The models' latest clock-to-output lies slightly below the block's, as below.
 
 Output model optimism
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``write_timing_model`` times each output path with no load beyond the port, the block's own wire
 included. It then adds the chip's load through the output buffer's Liberty table alone, as a
-lumped capacitance on the buffer's output, from the pin's capacitance (the block's wire) upward.
-The resistance of the wire from the buffer to the pin is left out. In the routed block that
-resistance delays the chip's load and shields the buffer from part of it, and the first effect
-is the larger. No option of the writer or setting of the SDC changes this, so the check keeps its
-2 ps limit and fails on these outputs.
+lumped capacitance on the buffer's output. The resistance of the wire from the buffer to the pin
+is left out, and in the routed block that resistance delays the chip's load, so the model comes
+out early by about the delay of that load through the wire. No option of the writer or setting of
+the SDC changes this.
 
-At 10 fF beyond the pin the models' clock to output lies below the routed block's by these
-amounts, as the read-back of ``release_1_2`` measures them.
+The flow therefore moves every output's port buffer to its pin before the first repair (556
+buffers on ``release_1_3``), and the register's own driver carries the long wire inside the
+block, where the model times it in full. At 10 fF beyond the pin the models' clock to output then
+lies below the routed block's by at most these amounts, as the read-back of ``release_1_3``
+measures them, and no output is outside the check's 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -485,22 +490,21 @@ amounts, as the read-back of ``release_1_2`` measures them.
    * - corner
      - largest (ps)
      - worst port, model / block (ps)
-     - outputs more than 2 ps below
+     - outputs more than 2 ps apart
    * - SS
-     - 7.53
-     - ``tx_data1[17]``, 414.5 / 422.1
-     - 69
+     - 0.85
+     - ``scan_out[15]``, 362.5 / 363.4
+     - 0
    * - TT
-     - 7.90
-     - ``tx_data1[17]``, 311.2 / 319.1
-     - 53
+     - 0.82
+     - ``scan_out[15]``, 275.5 / 276.3
+     - 0
    * - FF
-     - 9.03
-     - ``tx_data1[17]``, 255.8 / 264.9
-     - 45
+     - 0.87
+     - ``scan_out[15]``, 225.5 / 226.4
+     - 0
 
-The error grows with the chip's load. The chip either adds this margin to the block's outputs
-or times them from ``lle.v`` and the SPEF (open).
+The difference grows with the chip's load, which the constraints hold to 10 fF (Pins, above).
 
 Resets
 ------
@@ -571,7 +575,7 @@ at 0. To shift:
 ``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
 ``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
 start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
-compared bits. On ``release_1_2`` the 16 chains gave 10,853 compared bits
+compared bits. On ``release_1_3`` the 16 chains gave 10,853 compared bits
 (the 9,829 flops plus 64 for each chain) and no miss.
 
 Gray pointer buses
@@ -579,7 +583,7 @@ Gray pointer buses
 
 Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
 read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
-``make own-checks`` on ``release_1_2``. The delay runs from the launch
+``make own-checks`` on ``release_1_3``. The delay runs from the launch
 register's clock pin, and the skew is the spread of the bits' arrivals. The limits are 150 ps of
 skew and 800 ps a bit.
 
@@ -594,58 +598,59 @@ skew and 800 ps a bit.
      - FF largest delay (ps)
    * - ``u_eb0.read_gray``
      - ``core_clk`` to ``rx_clk0``
-     - 41.8
-     - 129.1
-     - 22.9
-     - 68.7
+     - 38.4
+     - 126.8
+     - 22.2
+     - 67.6
    * - ``u_eb0.write_gray``
      - ``rx_clk0`` to ``core_clk``
-     - 34.5
-     - 118.9
-     - 18.2
-     - 62.3
+     - 34.9
+     - 118.6
+     - 18.3
+     - 62.1
    * - ``u_eb1.read_gray``
      - ``core_clk`` to ``rx_clk1``
-     - 41.6
-     - 128.6
-     - 23.2
-     - 68.2
+     - 44.2
+     - 130.9
+     - 24.2
+     - 69.5
    * - ``u_eb1.write_gray``
      - ``rx_clk1`` to ``core_clk``
-     - 45.3
-     - 134.4
-     - 24.6
-     - 70.0
+     - 47.1
+     - 136.2
+     - 24.8
+     - 70.8
    * - ``u_eb2.read_gray``
      - ``core_clk`` to ``rx_clk2``
-     - 36.3
-     - 121.9
-     - 21.6
-     - 64.9
+     - 36.1
+     - 123.7
+     - 20.3
+     - 65.7
    * - ``u_eb2.write_gray``
      - ``rx_clk2`` to ``core_clk``
-     - 40.8
-     - 121.1
-     - 23.7
-     - 63.4
+     - 41.3
+     - 122.8
+     - 23.9
+     - 64.3
    * - ``u_eb3.read_gray``
      - ``core_clk`` to ``rx_clk3``
-     - 40.7
-     - 129.6
-     - 22.4
-     - 69.2
+     - 40.4
+     - 129.0
+     - 23.4
+     - 68.9
    * - ``u_eb3.write_gray``
      - ``rx_clk3`` to ``core_clk``
-     - 37.3
-     - 124.5
-     - 20.6
-     - 65.0
+     - 39.8
+     - 123.3
+     - 22.9
+     - 64.6
 
 Read-back
 ---------
 
 ``make check-views`` reads each view as the top would, one session a part, and fails where a part
-fails. On the renamed copy of ``release_1_1`` it took 4.1 minutes.
+fails. On the layout of ``release_1_3``, at commit 209b0f7, it took 10 minutes, most of it in
+the 18 port-slack sessions.
 
 .. list-table::
    :header-rows: 1
@@ -653,37 +658,38 @@ fails. On the renamed copy of ``release_1_1`` it took 4.1 minutes.
 
    * - part
      - what is checked
-     - ``release_1_2``
+     - ``release_1_3``
    * - abstract
      - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
        VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
        at least the layer's minimum width; M7 columns free for a third of the tracks, each
        reserved stripe inside one
-     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 52.0%
+     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 54.0%
        of M7 free
    * - netlist
      - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
-     - passes: 60,082 instances, 20 macros, every cell in Liberty
+     - passes: 60,274 instances, 20 macros, every cell in Liberty
    * - constraints
      - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef`` and ``lle_corner`` set to ``SS``,
        no warning in the read, the six clocks defined; the first timing update's warnings are
        listed
-     - passes in both modes, no warning; worst setup and hold +6.2 and +27.5 ps (``func``),
-       +300.0 and +29.1 ps (``shift``)
+     - passes in both modes, no warning; worst setup and hold +10.9 and +28.1 ps (``func``),
+       +294.7 and +31.8 ps (``shift``), from the SDCs of commit 209b0f7
    * - port slacks
      - each SDC read on the routed database with the corner's SPEF and ``lle_corner`` set, in a
        session that refuses ``source``; every port's worst setup and hold slack equals the one
        with the block's own constraints, read as sign-off reads them, within 0.5 ps at SS, TT and
        FF, one corner a session
      - passes in both modes at every corner, 1,784 slacks in ``func`` and 1,220 in ``shift``, all
-       identical
+       identical (commit 209b0f7 on this layout; the SDCs of 85c2cdd differed by up to 0.65 ps
+       at FF)
    * - models
      - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
        clock tree paths, every data input's setup and hold and every data output's clock to
        output at 10 fF equal the routed block's with that corner's SPEF, 0.5 ps on inputs and
        clock trees, 2 ps on outputs
-     - inputs and clock trees agree to 0.01 ps at every corner; outputs fail, up to 7.53 ps (SS),
-       7.90 ps (TT) and 9.03 ps (FF) apart on 69, 53 and 45 outputs
+     - passes at every corner: inputs and clock trees agree to 0.01 ps, outputs to 0.85 ps (SS),
+       0.82 ps (TT) and 0.87 ps (FF)
 
 We saw the abstract check fail on a copy of ``release_1_0``'s ``lle.lef`` with the pin
 ``rx_data0[0]`` deleted and ``cap_data[0]`` moved to the west edge: ``pins_present`` named the
@@ -694,8 +700,7 @@ as ``write_abstract_lef`` writes it, before the pin openings (kept as ``logs/lle
 Open
 ----
 
-- The models give no earliest clock-to-output, and their clock to output is up to 9.03 ps
-  optimistic at 10 fF, more than 2 ps on 69, 53 and 45 outputs at SS, TT and FF (Output model
-  optimism, above).
-- The models' area is the cells' area, 23,918 um2, not the outline's 46,471 um2.
+- The models give no earliest clock-to-output. The routed block's earliest is listed beside the
+  models' arcs (Interface budgets, above).
+- The models' area is the cells' area, 23,948 um2, not the outline's 46,471 um2.
 - The macro timing in every view rests on typical-only macro views and is an estimate.

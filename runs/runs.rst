@@ -160,3 +160,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - not run
      - not read
+   * - ``release_1_3``
+     - 0659df6 (flow of 85c2cdd)
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +10.9 (core_clk, func, SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,387 (54.1%)
