@@ -697,7 +697,8 @@ missing pin and ``pin_sides`` named ``cap_data[0] (M4 at 0.000,261.552)``. On th
 as ``write_abstract_lef`` writes it, before the pin openings (kept as ``logs/lle_drawn.lef``),
 ``pins_open`` fails on the 36 south pins at 16 nm.
 
-We saw the port-slack compare fail on a copy of the ``func`` SDC with the ``cap_ready`` budget
+We saw the port-slack compare fail on a copy of the ``func`` SDC written for the layout of run
+``output_buffer_trial``, with the ``cap_ready`` budget
 raised from 470 to 480 ps: ``slack_agree_func`` found ``setup 10.000 at cap_ready (88.932 /
 98.932)`` over its 0.5 ps. Read without ``lle_corner``, either SDC stops with ``set lle_corner to
 SS, TT or FF before reading this file``.
