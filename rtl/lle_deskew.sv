@@ -30,6 +30,7 @@ module lle_deskew (
 
   localparam logic [4:0] HOLD_LIMIT = 5'd24;
   localparam logic [4:0] HOLD_MARGIN = 5'd3;
+  localparam logic [2:0] FAILED_HOLD_LIMIT = 3'd4;
 
   logic       all_valid;
   logic [3:0] align_seen;
@@ -47,15 +48,25 @@ module lle_deskew (
   logic [3:0] discard;
   logic [3:0] fresh;
   logic       all_fresh;
-  logic       holding;
-  logic [4:0] hold_age;
-  logic [4:0] hold_limit;
-  logic [1:0] failed_holds;
+  logic [3:0] holding;
+  logic [3:0] skipping;
+  logic [4:0] lane_wait [4];
+  logic [4:0] hold_age [4];
+  logic [4:0] hold_limit [4];
+  logic [4:0] youngest_age;
+  logic [3:0] expired;
+  logic       any_expired;
+  logic       spread_known;
+  logic       hold_dropped;
+  logic [2:0] failed_holds;
+  logic       failed_hold;
+  logic       drain_again;
+  logic       forget_spread;
+  logic [4:0] settle_age;
   logic       searching;
   logic       settling;
   logic       settle_done;
   logic       settle_expired;
-  logic       hold_expired;
   logic       search_restart;
   logic       found;
   logic       search_overflow;
@@ -83,64 +94,129 @@ module lle_deskew (
   // A lane that restarts empty after its reset is ahead of lanes that still hold old words,
   // and would overflow while it waited for them. So after a flush every lane discards every
   // word until all four have drained to a fill of 2 or less, and only then holds its next
-  // alignment word. The heads then differ by no more than the lane skew plus that fill.
-  // Discarding one word per core cycle drains about 0.06 words per cycle net, so a full
-  // buffer takes up to about 500 cycles.
-  //
-  // The alignment words of one slot reach the four heads within the lane skew, 17 core
-  // cycles at 16 ns, plus a cycle or two of synchronizer sampling. A hold that waits longer
-  // than that without all four lanes has paired words of different slots (one lane discarded
-  // its word of the slot before holding began), so the lanes drop their words and drain again
-  // rather than lock one slot apart. The limit is 24 cycles after a core reset or a reset of
-  // all four lanes, which may change the skew. After an alignment it is the spread seen then
-  // plus 3, since the skew of a running link does not change, and it returns to 24 after four
-  // failed holds in a row. An overflow during a hold also restarts the drain.
-  assign all_fresh       = &fresh;
-  assign holding         = searching && all_fresh && any_align;
-  assign hold_expired    = searching && hold_age >= hold_limit;
-  assign settle_expired  = settling && hold_age == HOLD_LIMIT;
-  assign discard         = head_valid & (~head_align | {4{!all_fresh}} | overflow);
-  assign found           = searching && all_align && all_fresh && !hold_expired && !any_overflow && !any_lane_in_reset;
+  // alignment word. From then on a head is at most a few cycles old, and the cycle in which a
+  // lane's alignment word reaches its head tells when the word arrived.
+  assign all_fresh = &fresh;
+  assign holding   = {4{searching && all_fresh}} & align_seen & ~skipping;
+
+  // HOLD LIMITS
+  // Each lane holds its alignment word for at most its own limit. With the spread unknown the
+  // limit is 24 cycles on every lane. Each clean match sets a lane's limit to how long that lane
+  // waited for the last one, plus 3, since the skew of a running link does not change. That
+  // limit tells which lanes are late, and not only by how much: at 16 ns of skew and alignment
+  // words 33 slots apart, a late lane holding word X while the early lanes hold X+1 waits 16
+  // cycles for them by timing alone, but its own limit is 3, so it drops X and pairs on X+1.
+  // The limits are kept across the reset of a lane. They return to 24 after a core reset,
+  // after all four lanes were in reset at once, which may change the skew, and after four
+  // failed holds in a row.
+  always_comb begin
+    youngest_age = hold_age[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (hold_age[lane] < youngest_age) begin
+        youngest_age = hold_age[lane];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign expired[lane] = holding[lane] && hold_age[lane] >= hold_limit[lane];
+
+    always_ff @(posedge clock) begin
+      if (!reset_n || !holding[lane] || found) begin
+        hold_age[lane] <= '0;
+      end else if (hold_age[lane] != 5'd31) begin
+        hold_age[lane] <= hold_age[lane] + 5'd1;
+      end
+    end
+
+    assign lane_wait[lane] = hold_age[lane] - youngest_age;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n || forget_spread) begin
+        hold_limit[lane] <= HOLD_LIMIT;
+      end else if (found && !hold_dropped) begin
+        hold_limit[lane] <= (lane_wait[lane] > HOLD_LIMIT - HOLD_MARGIN) ? HOLD_LIMIT : lane_wait[lane] + HOLD_MARGIN;
+      end
+    end
+
+    // An expired lane drops the rest of its run of alignment words too
+    always_ff @(posedge clock) begin
+      if (!reset_n || !searching || search_restart) begin
+        skipping[lane] <= 1'b0;
+      end else if (expired[lane]) begin
+        skipping[lane] <= 1'b1;
+      end else if (head_valid[lane] && !head_align[lane]) begin
+        skipping[lane] <= 1'b0;
+      end
+    end
+  end
+
+  assign any_expired = |expired;
+  assign discard     = head_valid & (~head_align | {4{!all_fresh}} | overflow | skipping | expired);
+  assign found       = searching && all_align && all_fresh && !any_expired && !any_overflow && !any_lane_in_reset;
+
+  // FAILED HOLDS
+  // With the spread known, an expired lane drops its word alone and the others keep theirs.
+  // The lane has read nothing while it held, so it reaches its next alignment word late by
+  // about its hold less 2 cycles, and a match after such a drop does not set the limits.
+  // With the spread unknown any lane may have waited up to 24 cycles, and an expired hold
+  // starts again from the drain, as does the fourth failed hold in a row. Each cycle with an
+  // expiry counts one failed hold.
+  assign failed_hold   = searching && any_expired;
+  assign drain_again   = failed_hold && (!spread_known || failed_holds == FAILED_HOLD_LIMIT - 3'd1);
+  assign forget_spread = (&lane_in_reset) || (failed_hold && failed_holds == FAILED_HOLD_LIMIT - 3'd1);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      spread_known <= 1'b0;
+    end else if (forget_spread) begin
+      spread_known <= 1'b0;
+    end else if (found && !hold_dropped) begin
+      spread_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || found || forget_spread) begin
+      failed_holds <= '0;
+    end else if (failed_hold) begin
+      failed_holds <= failed_holds + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || search_restart || deskew_aligned) begin
+      hold_dropped <= 1'b0;
+    end else if (failed_hold) begin
+      hold_dropped <= 1'b1;
+    end
+  end
 
   // SETTLE
   // The device may send several alignment words in a row, and a lane that left reset during
   // such a run sees fewer of them. After the match each lane drops the rest of its run, and
   // the lanes start in lockstep once all four hold a word that is not an alignment word, so
-  // that they pair on the last word of the run.
+  // that they pair on the last word of the run. The device may pause for any time after the
+  // run, so the settle time-out counts only cycles in which some lane shows a word.
   assign settle_done     = settling && all_valid && !any_align && !any_overflow && !any_lane_in_reset;
+  assign settle_expired  = settling && settle_age == HOLD_LIMIT;
   assign search_overflow = all_fresh && (|(align_seen & overflow));
-  assign search_restart  = (searching && !found && (search_overflow || hold_expired))
+  assign search_restart  = (searching && !found && (search_overflow || drain_again))
                         || (settling && !settle_done && (settle_expired || any_overflow || any_lane_in_reset));
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || !settling) begin
+      settle_age <= '0;
+    end else if ((|head_valid) && settle_age != HOLD_LIMIT) begin
+      settle_age <= settle_age + 5'd1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n || (deskew_aligned && flush) || search_restart) begin
       fresh <= '0;
     end else begin
       fresh <= fresh | drained;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_n || deskew_aligned || found || !(holding || settling)) begin
-      hold_age <= '0;
-    end else if (hold_age != HOLD_LIMIT) begin
-      hold_age <= hold_age + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_n || (&lane_in_reset) || (search_restart && hold_expired && failed_holds == 2'd3)) begin
-      hold_limit <= HOLD_LIMIT;
-    end else if (found) begin
-      hold_limit <= (hold_age + HOLD_MARGIN > HOLD_LIMIT) ? HOLD_LIMIT : hold_age + HOLD_MARGIN;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_n || found) begin
-      failed_holds <= '0;
-    end else if (search_restart && hold_expired) begin
-      failed_holds <= failed_holds + 2'd1;
     end
   end
 

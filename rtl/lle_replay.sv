@@ -272,16 +272,19 @@ module lle_replay #(
   end
 
   // REPLAY TIMER
+  // A repeat is a fault action and not a replay, so the timer counts on through its copy. A
+  // time-out written below the running count fires at once.
   logic timer_counting;
+  logic replay_running;
 
-  assign timer_counting = (replay_timeout != 16'd0) && (outstanding != 8'd0) && !replay_busy;
-  assign timer_fire = timer_counting && (freed == 8'd0) && (timer == replay_timeout);
+  assign timer_counting = (replay_timeout != 16'd0) && (outstanding != 8'd0) && !replay_running;
+  assign timer_fire = timer_counting && (freed == 8'd0) && (timer >= replay_timeout);
   assign replay_timeout_event = timer_fire;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       timer <= '0;
-    end else if (!timer_counting || (freed != 8'd0) || replay_done || timer_fire) begin
+    end else if (!timer_counting || (freed != 8'd0) || (replay_done && !read_repeat) || timer_fire) begin
       timer <= '0;
     end else begin
       timer <= timer + 16'd1;
@@ -413,5 +416,9 @@ module lle_replay #(
 
   // New flits wait until the last replayed word has passed the bank select
   assign replay_busy = request_waiting || read_valid || select_valid;
+
+  // The replay timer stops for a replay but not for a repeat's copy
+  assign replay_running = (request_waiting && !request_repeat) || (read_valid && !read_repeat)
+                       || (select_valid && !select_repeat);
 
 endmodule

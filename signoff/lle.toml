@@ -92,8 +92,8 @@ reason = "The acknowledge is always low in WAIT_CORE. A new request reaches WAIT
 
 [[coverage.exclude]]
 module = "lle_deskew"
-text = ["hold_limit <= (hold_age + HOLD_MARGIN > HOLD_LIMIT) ? HOLD_LIMIT : hold_age + HOLD_MARGIN;"]
-reason = "A hold ends in a match after about the lane skew in core cycles, 17 at the specified 16 ns in the skew runs. The clamp to 24 acts from a hold of 22 cycles, which needs more than about 20 ns of skew. The bench checks in every run that each alignment word reaches the four lane pins within the specified 16 ns."
+text = ["hold_limit[lane] <= (lane_wait[lane] > HOLD_LIMIT - HOLD_MARGIN) ? HOLD_LIMIT : lane_wait[lane] + HOLD_MARGIN;"]
+reason = "A lane's wait at a match is at most the lane skew in core cycles, 17 at the specified 16 ns in the skew runs. The clamp to 24 acts from a wait of 22 cycles, which needs more than about 20 ns of skew. The bench checks in every run that each alignment word reaches the four lane pins within the specified 16 ns."
 
 [[rebuilt]]
 committed = "views/lle.lef"
