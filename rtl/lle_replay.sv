@@ -180,7 +180,7 @@ module lle_replay #(
 
   // REPLAY REQUESTS
   // One request waits at a time. A NAK or the timer replaces a waiting repeat, whose flit
-  // that replay sends again.
+  // that replay sends again, and a repeat never replaces a waiting replay.
   logic        request_waiting;
   logic [7:0]  request_slot;
   logic        request_repeat;
@@ -264,7 +264,7 @@ module lle_replay #(
       request_waiting <= 1'b1;
       request_slot <= oldest_slot;
       request_repeat <= 1'b0;
-    end else if (repeat_request) begin
+    end else if (repeat_request && !request_waiting) begin
       request_waiting <= 1'b1;
       request_slot <= newest_slot;
       request_repeat <= 1'b1;
