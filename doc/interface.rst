@@ -387,14 +387,22 @@ A transmit word moves when ``tx_valid`` and ``tx_ready`` are both 1 at a rising 
 with ``tx_ready`` held high they leave on eight consecutive cycles. ``tx_valid`` is 0 between flits
 when there is nothing to send.
 
+A low ``tx_ready`` adds no cycle without a word, inside a flit or between flits. The word in flight
+when ``tx_ready`` falls is kept in a skid register in front of the port registers, and every
+transmit stage behind it waits, so a flit that is ready follows the previous flit's word 7 in the
+next cycle. A replay that waits for a new or idle flit follows its word 7 after two cycles without a
+word, fewer where ``tx_ready`` was low in them.
+
 Flits
 ~~~~~
 
 The transmitter sends a sequenced flit whenever ``CONTROL.gen_enable`` is 1, a replay slot is free,
 no replay is waiting or in progress, and the flit limit is not reached. Otherwise, if
 ``CONTROL.idle_enable`` is 1, an ACK, NAK or credit return is waiting to go out, and no replay is
-waiting or in progress, it sends an idle flit. A replay ends when its last word leaves the bank
-address register, and the end of a replay never releases a NAK hold that was set after it began. Sequenced flits get sequence numbers 0, 1, 2 and so on from reset.
+waiting or in progress, it sends an idle flit. An ACK is waiting once a flit has been accepted in
+order since the dynamic fields were last taken (see Replay). A replay ends when its last word leaves
+the bank address register, and the end of a replay never releases a NAK hold that was set after it
+began. Sequenced flits get sequence numbers 0, 1, 2 and so on from reset.
 
 TLP packing
 ~~~~~~~~~~~
@@ -467,10 +475,12 @@ Every sequenced flit is written into the next free replay slot as it is built, w
 fields zero. It stays there until an ACK or NAK acknowledges it. A slot is never freed before the
 flit in it is acknowledged.
 
-As word 7 of any flit leaves (new, idle or replayed), the current ACK, NAK and credit return fields
-are put into the dynamic part of the DLP, and the CRC and FEC are corrected by their linear
-contribution. A replayed flit therefore carries the same TLPs, sequence number and static DLP as the
-first time, and current ACK, NAK and credit fields.
+Every flit that leaves (new, idle or replayed) takes the ACK, NAK and credit return fields that are
+current in the cycle that its word 5 enters the port or skid register, two cycles before word 7
+with ``tx_ready`` high and later while it is low. They are put into the dynamic part of the DLP of
+word 7, and the CRC and FEC are corrected by their linear contribution. A NAK or credit return that
+becomes pending after that cycle goes out in the next flit. A replayed flit therefore carries the
+same TLPs, sequence number and static DLP as the first time, and current ACK, NAK and credit fields.
 
 At full rate the 128 slots last 963.6 ns, and they cover an ACK round trip of 960 ns counted from a
 flit's word 0 leaving the scheduler to the purge of its slot. The block's own part of that loop is
@@ -515,9 +525,10 @@ after cycle 3. A flit that was held keeps
 its sequence number and goes out after the replay.
 
 A new word reaches ``tx_data`` one core cycle after it leaves the scheduler, so a flit is in
-progress at cycle 0 exactly when its word 0 is on ``tx_data`` by cycle 1. With no flit in progress and ``tx_ready``
-high, the first replayed word is on ``tx_data`` at most 9 core cycles after cycle 0. The planned
-figure is 6.
+progress at cycle 0 exactly when its word 0 is on ``tx_data`` by cycle 1. A flit that a drop entry
+removes is in progress for its eight cycles as if it were sent, so a replay waits for it. With no
+flit in progress and ``tx_ready`` high, the first replayed word is on ``tx_data`` at most 9 core
+cycles after cycle 0. The planned figure is 6.
 
 The replay timer (``REPLAY_TIMEOUT``, in core cycles, 0 for off) counts while flits are outstanding
 and no replay is in progress. It restarts when an ACK or NAK frees a slot and when a replay ends.
@@ -554,6 +565,11 @@ has already left waits for that number to come round again, 256 flits later.
 - Repeat sends the flit a second time, two cycles after the first, as a replay of that one flit would:
   the same TLPs, sequence number and static DLP, with the dynamic fields current. A NAK or credit
   return goes out only once, in the first copy, so the second copy never returns credits twice.
+  A replay that a NAK or the timer starts by the cycle that the first copy's word 7 enters the port
+  or skid register takes the copy's place and sends that flit again. A replay started later follows
+  the copy. A timer expiry in the cycle that the flit starts (two cycles before its word 0 is on
+  ``tx_data`` with ``tx_ready`` high) is counted but gives way to the copy, and the timer counts
+  again from 0 after it.
 - None consumes the entry and does nothing.
 
 Register ring
@@ -583,8 +599,9 @@ A request with a hop count of 0 is taken by this station. A request with any oth
 passed on with the count one lower, and a response is passed on unchanged. Every passed packet
 leaves on ``ring_out`` in the same order, at least one cycle later. A taken request is answered by a
 response from this station, with hop count 0, the request's address, and the read data or the
-written data. The response is put on ``ring_out`` between passed packets, and passed packets behind
-it wait at most two cycles.
+written data (0 for an address outside the map). The response is put on ``ring_out`` between passed
+packets, in a cycle in which no passed word is waiting, so a stream of passed packets without a gap
+holds it back until the stream ends. Passed packets behind it wait at most two cycles.
 
 The ring master has at most one request outstanding to this station. A request that arrives while
 the ring side's copy of the core reset is asserted gets a response with status 2 and is not
@@ -641,7 +658,8 @@ Registers
      - ``STATUS``
      - RO
      - [0] ``aligned``, [1] replay in progress, [2] replay buffer full, [3] flit limit reached,
-       [7:4] lane in reset, [8] NAK pending, [9] credit return pending
+       [7:4] lane in reset, [8] NAK pending (scheduled and not yet sent), [9] credit return
+       pending
    * - ``0x03``
      - ``TEMPLATE_RANGE``
      - RW
@@ -683,9 +701,11 @@ Counters are 32 bits, read only, wrap, and clear on ``CONTROL.clear_counters`` a
 A count and a clear in the same cycle leave the counter at 0. A write to ``CREDIT_RETURN`` while a
 return is still pending replaces it. The fault unit starts again from entry 0 when ``fault_enable``
 rises. Templates run from ``first`` upwards modulo 256 to ``last``, so ``first`` above ``last`` wraps
-through 255. Clearing ``gen_enable`` stops TLP starts at once, and the rest of the flit in progress is zero.
-Setting ``gen_enable`` to 1 starts the templates again at ``first``
-and the flit limit count again at 0, and the first sequenced flit follows two cycles later. The TLP area of an idle flit is zero.
+through 255. Clearing ``gen_enable`` stops TLP starts at once. A TLP already started finishes, and
+the slots after it in the flit in progress are zero. A rise of ``gen_enable`` from 0 to 1 starts the
+templates again at ``first`` and the flit limit count again at 0, and the first sequenced flit
+follows two cycles later. A write of 1 while ``gen_enable`` is 1 restarts nothing. The TLP area of an
+idle flit is zero.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +727,8 @@ and the flit limit count again at 0, and the first sequenced flit follows two cy
      - replays started by a NAK
    * - ``0x24``
      - ``REPLAY_TIMEOUTS``
-     - replays started by the timer
+     - replays started by the timer, counted also when a NAK replaces the replay before it begins, so
+       one replay can count here and in ``REPLAYS``
    * - ``0x25``
      - ``NAK_IGNORED``
      - NAKs outside the window
@@ -716,10 +737,11 @@ and the flit limit count again at 0, and the first sequenced flit follows two cy
      - ACKs outside the window
    * - ``0x27``
      - ``FAULTS_APPLIED``
-     - fault entries applied
+     - fault entries applied, action 3 (none) included
    * - ``0x28``
      - ``TLPS_SENT``
-     - TLPs started
+     - TLPs started, also those of a flit that a drop entry removes, which ``TX_FLITS`` does not
+       count
    * - ``0x29``
      - ``TX_NAKS``
      - NAKs sent

@@ -267,8 +267,7 @@ held from the moment its alignment word is seen reaches a count of 32 at its wri
 later, 28 core cycles. The deskew therefore discards a held alignment word that no other lane has
 matched after 24 core cycles and goes on searching. Without this time-out, a lane reset of the
 earliest lane loses that lane's copy of the next alignment word, the three other lanes hold theirs
-until they overflow, and a healthy link counts OVERFLOWS. ``doc/interface.rst`` does not yet state
-this time-out.
+until they overflow, and a healthy link counts OVERFLOWS.
 
 Replay depth
 ~~~~~~~~~~~~
@@ -361,8 +360,6 @@ eighth word, in cycle 11 or later. The hold applies to idle flits as well as seq
 because an idle flit started in cycle 1 or 2 delays the replay in the same way, and an ACK is
 usually waiting then. A false hint (a NAK field in a flit that fails its check) costs a new flit at
 most two cycles. A held flit keeps its sequence number and goes out after the replay.
-``doc/interface.rst`` names only sequenced flits in the hold and gives no release for a good NAK
-that starts no replay (``NAK n+1`` or outside the window). This plan releases it in cycle 3.
 
 The replay read and its bank select fit one cycle because the bank select register drives only the
 mux beside the macros. The macro's clock to output is 218 ps, 240 ps with the 10% derate. From the
@@ -412,9 +409,7 @@ moves. A flit is lost only when ``F`` exceeds 8 at a word 0.
 
 A small model of the FIFO (two stalls of 8 cycles with 8, 16, 64 and 200 cycles high between them,
 at one word per cycle) dropped flits in every case, and at the lanes' fastest rate it needed 136
-cycles high between stalls of 8. ``doc/interface.rst`` allows a second stall after 8 cycles high.
-That rule holds only where the input pauses for 8 cycles in between, and it is to be corrected
-there.
+cycles high between stalls of 8.
 
 Clocks, resets and modes
 ------------------------
