@@ -11,6 +11,7 @@ module lle_deskew (
   input  logic [3:0]   head_gap,
   input  logic [3:0]   overflow,
   input  logic [3:0]   drained,
+  input  logic [23:0]  backlog,
   input  logic [3:0]   lane_in_reset,
   output logic [3:0]   read_take,
 
@@ -29,8 +30,8 @@ module lle_deskew (
 );
 
   localparam logic [4:0] HOLD_LIMIT = 5'd24;
-  localparam logic [4:0] HOLD_MARGIN = 5'd3;
-  localparam logic [2:0] FAILED_HOLD_LIMIT = 3'd4;
+  localparam logic [6:0] HOLD_MARGIN = 7'd6;
+  localparam logic [2:0] FAILED_HOLD_LAST = 3'd7;
 
   logic       all_valid;
   logic [3:0] align_seen;
@@ -49,15 +50,17 @@ module lle_deskew (
   logic [3:0] fresh;
   logic       all_fresh;
   logic [3:0] holding;
+  logic [3:0] held;
   logic [3:0] skipping;
-  logic [4:0] lane_wait [4];
   logic [4:0] hold_age [4];
-  logic [4:0] hold_limit [4];
-  logic [4:0] youngest_age;
+  logic [5:0] age [4];
+  logic [5:0] head_age [4];
+  logic [4:0] lead [4];
+  logic [5:0] youngest_age;
+  logic [3:0] out_of_step;
   logic [3:0] expired;
   logic       any_expired;
   logic       spread_known;
-  logic       hold_dropped;
   logic [2:0] failed_holds;
   logic       failed_hold;
   logic       drain_again;
@@ -99,43 +102,65 @@ module lle_deskew (
   assign all_fresh = &fresh;
   assign holding   = {4{searching && all_fresh}} & align_seen & ~skipping;
 
-  // HOLD LIMITS
-  // Each lane holds its alignment word for at most its own limit. With the spread unknown the
-  // limit is 24 cycles on every lane. Each clean match sets a lane's limit to how long that lane
-  // waited for the last one, plus 3, since the skew of a running link does not change. That
-  // limit tells which lanes are late, and not only by how much: at 16 ns of skew and alignment
-  // words 33 slots apart, a late lane holding word X while the early lanes hold X+1 waits 16
-  // cycles for them by timing alone, but its own limit is 3, so it drops X and pairs on X+1.
-  // The limits are kept across the reset of a lane. They return to 24 after a core reset,
-  // after all four lanes were in reset at once, which may change the skew, and after four
-  // failed holds in a row.
+  // AGES
+  // A lane's age is how long ago its head word arrived. While it holds, that is the hold time,
+  // started from the words already behind the word when it reached the head: a lane that
+  // dropped a word and caught up reaches its next alignment word late, but with its true age.
+  // A lane that is not holding gives its head word's age by its backlog alone.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_age
+    assign age[lane]      = held[lane] ? {1'b0, hold_age[lane]} : backlog[6*lane +: 6];
+    assign head_age[lane] = holding[lane] ? age[lane] : backlog[6*lane +: 6];
+
+    always_ff @(posedge clock) begin
+      if (!reset_n || !holding[lane] || found || expired[lane]) begin
+        held[lane]     <= 1'b0;
+        hold_age[lane] <= '0;
+      end else begin
+        held[lane]     <= 1'b1;
+        hold_age[lane] <= age[lane][4:0] + 5'd1;
+      end
+    end
+  end
+
+  // HOLD RULE
+  // Until the lanes have been matched once, a lane holds its alignment word for up to 24
+  // cycles. A match records each lane's lead, how much earlier than the latest lane its word
+  // arrived, and the skew of a running link does not change. From then on a held word must be
+  // in step with every other lane: the word at that lane's head, held or not, may not be younger
+  // than the lead difference allows, by more than a margin of 6 cycles. A word that is out of
+  // step has no partner on that lane, because the lane's copy of it went by or the lane holds an
+  // earlier word, and the lane drops it. A late lane that holds word X while the early lanes
+  // discarded theirs thus drops X at once, and the lanes pair on X+1. Timing alone cannot do
+  // this at 16 ns of skew and alignment words 33 slots apart, since a late lane waits as long
+  // for the early lanes' X+1 as for their X.
   always_comb begin
-    youngest_age = hold_age[0];
+    youngest_age = age[0];
     for (int lane = 1; lane < 4; lane++) begin
-      if (hold_age[lane] < youngest_age) begin
-        youngest_age = hold_age[lane];
+      if (age[lane] < youngest_age) begin
+        youngest_age = age[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      out_of_step[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && 7'(age[lane]) + 7'(lead[other]) > 7'(head_age[other]) + 7'(lead[lane]) + HOLD_MARGIN) begin
+          out_of_step[lane] = 1'b1;
+        end
       end
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign expired[lane] = holding[lane] && hold_age[lane] >= hold_limit[lane];
-
-    always_ff @(posedge clock) begin
-      if (!reset_n || !holding[lane] || found) begin
-        hold_age[lane] <= '0;
-      end else if (hold_age[lane] != 5'd31) begin
-        hold_age[lane] <= hold_age[lane] + 5'd1;
-      end
-    end
-
-    assign lane_wait[lane] = hold_age[lane] - youngest_age;
+    assign expired[lane] = holding[lane] && (age[lane] >= 6'(HOLD_LIMIT) || (spread_known && out_of_step[lane]));
 
     always_ff @(posedge clock) begin
       if (!reset_n || forget_spread) begin
-        hold_limit[lane] <= HOLD_LIMIT;
-      end else if (found && !hold_dropped) begin
-        hold_limit[lane] <= (lane_wait[lane] > HOLD_LIMIT - HOLD_MARGIN) ? HOLD_LIMIT : lane_wait[lane] + HOLD_MARGIN;
+        lead[lane] <= '0;
+      end else if (found) begin
+        lead[lane] <= 5'(age[lane] - youngest_age);
       end
     end
 
@@ -156,22 +181,21 @@ module lle_deskew (
   assign found       = searching && all_align && all_fresh && !any_expired && !any_overflow && !any_lane_in_reset;
 
   // FAILED HOLDS
-  // With the spread known, an expired lane drops its word alone and the others keep theirs.
-  // The lane has read nothing while it held, so it reaches its next alignment word late by
-  // about its hold less 2 cycles, and a match after such a drop does not set the limits.
-  // With the spread unknown any lane may have waited up to 24 cycles, and an expired hold
-  // starts again from the drain, as does the fourth failed hold in a row. Each cycle with an
-  // expiry counts one failed hold.
+  // With the leads known, an expired lane drops its word alone, the others keep theirs and the
+  // search goes on. With the leads unknown, an expired hold starts again from the drain. Each
+  // cycle with an expiry counts one failed hold, and the eighth in a row forgets the leads and
+  // drains again. The leads are kept across the reset of a lane, and forgotten after a core
+  // reset and after all four lanes were in reset at once, which may change the skew.
   assign failed_hold   = searching && any_expired;
-  assign drain_again   = failed_hold && (!spread_known || failed_holds == FAILED_HOLD_LIMIT - 3'd1);
-  assign forget_spread = (&lane_in_reset) || (failed_hold && failed_holds == FAILED_HOLD_LIMIT - 3'd1);
+  assign drain_again   = failed_hold && (!spread_known || failed_holds == FAILED_HOLD_LAST);
+  assign forget_spread = (&lane_in_reset) || (failed_hold && failed_holds == FAILED_HOLD_LAST);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       spread_known <= 1'b0;
     end else if (forget_spread) begin
       spread_known <= 1'b0;
-    end else if (found && !hold_dropped) begin
+    end else if (found) begin
       spread_known <= 1'b1;
     end
   end
@@ -181,14 +205,6 @@ module lle_deskew (
       failed_holds <= '0;
     end else if (failed_hold) begin
       failed_holds <= failed_holds + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_n || search_restart || deskew_aligned) begin
-      hold_dropped <= 1'b0;
-    end else if (failed_hold) begin
-      hold_dropped <= 1'b1;
     end
   end
 

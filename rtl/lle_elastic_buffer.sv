@@ -21,6 +21,7 @@ module lle_elastic_buffer (
   output logic        head_gap,
   output logic        overflow,
   output logic        drained,
+  output logic [5:0]  backlog,
   output logic        lane_in_reset
 );
 
@@ -247,7 +248,9 @@ module lle_elastic_buffer (
   assign head_gap    = read_entry[73];
 
   // FILL
+  // The head word has left the count, so the fill is the words that arrived behind it
   assign read_fill = write_binary_at_read - read_binary;
+  assign backlog   = read_half_in_reset ? 6'd0 : read_fill;
 
   always_ff @(posedge read_clock) begin
     if (read_half_in_reset) begin

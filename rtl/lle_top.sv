@@ -115,6 +115,7 @@ module lle_top #(
   logic [3:0]   head_gap;
   logic [3:0]   buffer_overflow;
   logic [3:0]   buffer_drained;
+  logic [23:0]  buffer_backlog;
   logic [3:0]   lane_in_reset;
   logic [3:0]   read_take;
 
@@ -147,6 +148,7 @@ module lle_top #(
     .head_gap      (head_gap[0]),
     .overflow      (buffer_overflow[0]),
     .drained       (buffer_drained[0]),
+    .backlog       (buffer_backlog[0 +: 6]),
     .lane_in_reset (lane_in_reset[0])
   );
 
@@ -179,6 +181,7 @@ module lle_top #(
     .head_gap      (head_gap[1]),
     .overflow      (buffer_overflow[1]),
     .drained       (buffer_drained[1]),
+    .backlog       (buffer_backlog[6 +: 6]),
     .lane_in_reset (lane_in_reset[1])
   );
 
@@ -211,6 +214,7 @@ module lle_top #(
     .head_gap      (head_gap[2]),
     .overflow      (buffer_overflow[2]),
     .drained       (buffer_drained[2]),
+    .backlog       (buffer_backlog[12 +: 6]),
     .lane_in_reset (lane_in_reset[2])
   );
 
@@ -243,6 +247,7 @@ module lle_top #(
     .head_gap      (head_gap[3]),
     .overflow      (buffer_overflow[3]),
     .drained       (buffer_drained[3]),
+    .backlog       (buffer_backlog[18 +: 6]),
     .lane_in_reset (lane_in_reset[3])
   );
 
@@ -267,6 +272,7 @@ module lle_top #(
     .head_gap            (head_gap),
     .overflow            (buffer_overflow),
     .drained             (buffer_drained),
+    .backlog             (buffer_backlog),
     .lane_in_reset       (lane_in_reset),
     .read_take           (read_take),
     .deskew_word_valid   (deskew_word_valid),

@@ -90,11 +90,6 @@ module = "lle_ring_station"
 text = ["end else if (!acknowledge_synced) begin"]
 reason = "The acknowledge is always low in WAIT_CORE. A new request reaches WAIT_CORE at least six ring cycles after the last one left BUSY, because the master waits for the two-word response and sends two words, while the acknowledge falls within about three ring cycles of the request falling, also in a core or ring reset. The bench checks the master's side on the ring pins in every run: no request for this station arrives while the one before it is unanswered, unless a ring reset of at least 4 ring cycles came between."
 
-[[coverage.exclude]]
-module = "lle_deskew"
-text = ["hold_limit[lane] <= (lane_wait[lane] > HOLD_LIMIT - HOLD_MARGIN) ? HOLD_LIMIT : lane_wait[lane] + HOLD_MARGIN;"]
-reason = "A lane's wait at a match is at most the lane skew in core cycles, 17 at the specified 16 ns in the skew runs. The clamp to 24 acts from a wait of 22 cycles, which needs more than about 20 ns of skew. The bench checks in every run that each alignment word reaches the four lane pins within the specified 16 ns."
-
 [[rebuilt]]
 committed = "views/lle.lef"
 built = "build/views/lle.lef"
