@@ -284,15 +284,40 @@ An alignment word on all four lanes inside a flit is no flush. It marks the flit
 
 The search has two steps. First every lane discards all its words, alignment words included, until
 each holds 2 words or fewer, so that a lane that restarted empty after its reset is not left behind.
-Then each lane discards words up to an alignment word and holds it. A lane holds its alignment word
-for at most 24 core cycles (less once the spread of the lanes has been measured, the last spread plus
-3) waiting for the others. A hold that times out or overflows starts the search again from the first
-step. When all four lanes hold an alignment word, each drops the rest of its run of alignment words,
-and the lanes start in lockstep on the last word of the run. Recovery after a lane reset at 16 ns of
-skew takes up to about 500 core cycles of the device's traffic.
+Then each lane discards words up to an alignment word and holds it, waiting for the others, for as
+long as the rules below allow. When all four lanes hold an alignment word, each drops the rest of its run of
+alignment words, and the lanes start in lockstep on the last word of the run. The wait for the
+first word after the run counts only cycles in which some lane shows a word, so the device may pause
+for any time after the run.
+
+How long a lane holds depends on whether the lanes have been matched before:
+
+- Until the first match, a lane holds its alignment word for at most 24 core cycles, and a hold
+  that times out starts the search again from the first step.
+- A match records each lane's lead, how many core cycles before the latest lane its alignment word
+  arrived. From then on a held word must stay in step with every other lane: no other lane's head
+  word, held or not, may be younger than the leads allow by more than 6 cycles. A lane whose word
+  falls out of step has no partner for it and drops its run of alignment words, and the search goes
+  on without the first step. A late lane that holds an alignment word whose early copies were
+  discarded in the first step thus drops it at once, and the lanes pair on the next one. No hold
+  lasts more than 24 cycles.
+- The leads are kept across the reset of one, two or three lanes, since the skew of a running link
+  does not change. They are forgotten after a core reset, after all four lanes were in reset at
+  once, and after eight failed holds in a row, where each cycle in which some lane drops its word
+  counts as one. The eighth failed hold also starts the search again from the first step.
+
+With an alignment word every four flits, recovery after a lane reset at 16 ns of skew takes up to
+about 350 core cycles from the rise of ``rx_rst_nN`` to word 0 of the first flit on ``cap_data``.
+Most of it is the first step.
 
 The device keeps at least four flits between two alignment words, so that two alignment words are
-never closer than twice the largest skew and the lanes cannot lock one slot apart.
+never closer than twice the largest skew. With the leads recorded, the lanes therefore cannot lock
+one alignment interval apart. Before the first match they are not known, and timing alone cannot
+tell a lane 16 ns late from a lane 17 ns early. The first match is exact when the search is under
+way before the device's first alignment word after its reset, as after a core reset at power-up. A
+search without leads that begins in the middle of the device's traffic, at more than about 10 ns of
+skew, can pair alignment words one interval apart, and every flit then fails its check. A reset of
+all four lanes while the device is quiet aligns them again on its next alignment word.
 
 An elastic buffer cannot underflow, since the read side reads only when every lane holds a word. A
 lane that stops delivering shows as an overflow of the other lanes. A byte parity error read from a
@@ -531,8 +556,10 @@ flit in progress and ``tx_ready`` high, the first replayed word is on ``tx_data`
 cycles after cycle 0. The planned figure is 6.
 
 The replay timer (``REPLAY_TIMEOUT``, in core cycles, 0 for off) counts while flits are outstanding
-and no replay is in progress. It restarts when an ACK or NAK frees a slot and when a replay ends.
-When it reaches the set value, a replay from ``o`` to ``n`` starts and ``REPLAY_TIMEOUTS`` counts.
+and no replay is in progress. A repeat's copy is no replay, and the timer counts on through it. It
+restarts when an ACK or NAK frees a slot and when a replay ends. When it reaches the set value, or
+has passed it because a lower value was written, a replay from ``o`` to ``n`` starts and
+``REPLAY_TIMEOUTS`` counts.
 This recovers a lost last flit and a lost NAK.
 
 Faults
@@ -567,9 +594,7 @@ has already left waits for that number to come round again, 256 flits later.
   return goes out only once, in the first copy, so the second copy never returns credits twice.
   A replay that a NAK or the timer starts by the cycle that the first copy's word 7 enters the port
   or skid register takes the copy's place and sends that flit again. A replay started later follows
-  the copy. A timer expiry in the cycle that the flit starts (two cycles before its word 0 is on
-  ``tx_data`` with ``tx_ready`` high) is counted but gives way to the copy, and the timer counts
-  again from 0 after it.
+  the copy.
 - None consumes the entry and does nothing.
 
 Register ring

@@ -269,6 +269,17 @@ matched after 24 core cycles and goes on searching. Without this time-out, a lan
 earliest lane loses that lane's copy of the next alignment word, the three other lanes hold theirs
 until they overflow, and a healthy link counts OVERFLOWS.
 
+A limit of 24 cycles cannot tell which lane is late. Alignment words may come every 33 slots, and at
+16 ns of skew a late lane that holds word X waits 16 cycles for early lanes holding X+1, which is as
+long as it waits for their copies of X. So each match records every lane's lead on the latest lane,
+and from then on a held word must stay in step with the heads of the other lanes by those leads. A
+late lane whose partner copies went by in the drain drops its word at once, and the lanes pair on
+X+1. The skew of a running link does not change, so the leads are kept across lane resets, and the
+search after a lane reset drains the buffers once. A lane that drops a word has read nothing while
+it held, so it reaches its next alignment word late. Its age is therefore taken from its backlog,
+the words behind its head, and not from the cycle the word reached the head. The interface
+specification, Realignment, gives the rule as built.
+
 Replay depth
 ~~~~~~~~~~~~
 
