@@ -58,6 +58,8 @@ module lle_deskew (
   logic [4:0] lead [4];
   logic [5:0] youngest_age;
   logic [3:0] out_of_step;
+  logic [3:0] step_fault;
+  logic       in_step;
   logic [3:0] expired;
   logic       any_expired;
   logic       spread_known;
@@ -153,8 +155,21 @@ module lle_deskew (
     end
   end
 
+  // The step check is registered, since it would otherwise sit between the buffer heads and
+  // the read enables. A lane out of step drops its word a cycle later, and the lanes match a
+  // cycle after all four hold, both well inside the margin.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      step_fault <= '0;
+      in_step    <= 1'b0;
+    end else begin
+      step_fault <= out_of_step & {4{spread_known}};
+      in_step    <= (&holding) && !(spread_known && (|out_of_step));
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign expired[lane] = holding[lane] && (age[lane] >= 6'(HOLD_LIMIT) || (spread_known && out_of_step[lane]));
+    assign expired[lane] = holding[lane] && (age[lane] >= 6'(HOLD_LIMIT) || step_fault[lane]);
 
     always_ff @(posedge clock) begin
       if (!reset_n || forget_spread) begin
@@ -178,7 +193,7 @@ module lle_deskew (
 
   assign any_expired = |expired;
   assign discard     = head_valid & (~head_align | {4{!all_fresh}} | overflow | skipping | expired);
-  assign found       = searching && all_align && all_fresh && !any_expired && !any_overflow && !any_lane_in_reset;
+  assign found       = (&holding) && in_step && !any_expired && !any_overflow && !any_lane_in_reset;
 
   // FAILED HOLDS
   // With the leads known, an expired lane drops its word alone, the others keep theirs and the
