@@ -114,6 +114,9 @@ module lle_tb;
 
   // RUN STATE
   string test_name = "";
+  string test_list [$];
+  int case_index = 0;
+  longint case_started_ps = 0;
   bit config_done = 1'b0;
   bit failed = 1'b0;
   bit judge = 1'b0;
@@ -349,6 +352,7 @@ module lle_tb;
   int sb_lost = 0;
   longint sb_arm_slot = -1;
   int sb_captured = 0;
+  string sb_context = "";
 
   // TEMPLATE AND CREDIT MODEL
   logic [127:0] template_table [256];
@@ -461,6 +465,7 @@ module lle_tb;
   int dev_return_header [4] = '{0, 0, 0, 0};
   int dev_return_data [4] = '{0, 0, 0, 0};
   longint dev_align_at = -1;
+  longint align_slot_last = -1;
   int dev_fixed_returns = 0;
   int dev_fixed_vc = 0;
   int dev_fixed_header = 0;
@@ -510,6 +515,7 @@ module lle_tb;
   endfunction
 
   function automatic void note_align(input longint slot);
+    align_slot_last = slot;
     if (sb_window && sb_release < 0 && slot > sb_arm_slot)
       sb_release = dev_count;
   endfunction
@@ -1303,8 +1309,8 @@ module lle_tb;
       note($sformatf("closest device flit %0d shares %0d of 32 lane words; differing:%s", best, best_same, lanes));
     end
     if (found < 0)
-      fail($sformatf("captured flit (status %h, word 7 %h) is not device flit %0d (of %0d sent)%s", status,
-                     flit[256*7 +: 256], sb_next, dev_count, sb_window ? string'(" nor a later one") : string'("")));
+      fail($sformatf("captured flit (status %h, word 7 %h) is not device flit %0d (of %0d sent)%s%s", status,
+                     flit[256*7 +: 256], sb_next, dev_count, sb_window ? string'(" nor a later one") : string'(""), sb_context));
     dropped = status[6];
     if (found > sb_next && !dropped && !sb_window)
       fail($sformatf("device flits %0d to %0d missing on the capture link with no drop marked", sb_next, found - 1));
@@ -1345,6 +1351,8 @@ module lle_tb;
   logic [7:0] cap_last_status = '0;
   bit cap_was_stalled = 1'b0;
   longint cap_flit_cycle [$];
+  longint cap_flit_first_cycle [$];
+  longint cap_word0_cycle = 0;
   int cap_flit_device [$];
   bit cap_ready_level = 1'b1;
   int cap_ready_low_left = 0;
@@ -1375,6 +1383,8 @@ module lle_tb;
       cap_last_status = cap_status;
       if (cap_valid && cap_ready) begin
         cap_words[cap_word_index] = cap_data;
+        if (cap_word_index == 0)
+          cap_word0_cycle = cycle;
         if (!cap_last && cap_word_index == 7)
           fail($sformatf("word 7 of a flit on the capture link without cap_last (cap_status %h)", cap_status));
         if (!cap_last && cap_status != 8'h00)
@@ -1390,6 +1400,7 @@ module lle_tb;
             flit[256*w +: 256] = cap_words[w];
           sb_take(flit, cap_word_index + 1, cap_status);
           cap_flit_cycle.push_back(cycle);
+          cap_flit_first_cycle.push_back(cap_word0_cycle);
           cap_flit_device.push_back(cap_status[4] ? -1 : sb_next - 1);
           cap_word_index = 0;
         end else begin
@@ -3779,6 +3790,68 @@ module lle_tb;
     check_ack_fields();
   endtask
 
+  // LATER CASES OF A RUN
+  // A case after the first restarts the block with every reset at its minimum length, and puts the
+  // bench's device, lanes and fault plan back to their power-up settings.
+  task automatic case_start();
+    if (case_index == 0) begin
+      bring_up();
+      return;
+    end
+    dev_auto = 1'b0;
+    all_resets_minimum();
+    manual_queue.delete();
+    dev_align_every = 0;
+    dev_align_burst = 2;
+    dev_align_pending = 0;
+    dev_align_at = -1;
+    dev_filler_align = 1'b0;
+    dev_seq_enable = 1'b1;
+    dev_idle_enable = 1'b1;
+    dev_ack_mode = ACK_NOW;
+    dev_frozen_valid = 1'b0;
+    dev_return_credits = 1'b0;
+    dev_window = 100;
+    dev_seq_stop = -1;
+    dev_corrupt_abs = -1;
+    dev_corrupt_next_nak = 1'b0;
+    dev_insert_align_flit = -1;
+    dev_fixed_returns = 0;
+    for (int n = 0; n < 4; n++) begin
+      lane_kill_from[n] = -1;
+      lane_kill_to[n] = -1;
+      lane_extra_slot[n] = -1;
+    end
+    sb_arm_slot = -1;
+    mf_armed = 1'b0;
+    mf_active = 1'b0;
+    plan_corrupt_abs.delete();
+    plan_corrupt_mask.delete();
+    plan_drop_abs.delete();
+    plan_repeat_abs.delete();
+    corrupt_copy.delete();
+    allow_sequence_gap = 1'b0;
+    nak_complete_check = 1'b1;
+    credit_exact = 1'b0;
+    credit_lower = 1'b0;
+    tx_ready_mode = 0;
+    tx_ready_level = 1'b1;
+    cap_ready_level = 1'b1;
+    cap_stall_after_word = -1;
+    wait_core(40);
+  endtask
+
+  // one lane held in reset for its minimum length, 16 lane and 16 core cycles
+  task automatic lane_reset_minimum(input int lane);
+    rx_rst_n[lane] = 1'b0;
+    fork
+      wait_lane_edges(lane, 16);
+      wait_core(16);
+    join
+    #0.1;
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
   // CORE AND RING RESETS
   task automatic core_reset_alone();
     logic [31:0] value;
@@ -4457,122 +4530,153 @@ module lle_tb;
   bit test_start = 1'b0;
   bit test_done = 1'b0;
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "workload") begin
       test_workload();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "rx_full_rate") begin
       test_rx_full_rate();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "nak_replay") begin
       test_nak_replay();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "credits") begin
       test_credits();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "skew_fast") begin
       test_skew(1'b0);
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "skew_slow") begin
       test_skew(1'b1);
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "reset_alone") begin
       test_reset_alone();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "reset_all") begin
       test_reset_all();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "capture_stall") begin
       test_capture_stall();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "faults") begin
       test_faults();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "ring_access") begin
       test_ring_access();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
+  initial forever begin
     wait (test_start);
     if (test_name == "errors") begin
       test_errors();
       test_done = 1'b1;
     end
+    wait (!test_start);
   end
 
-  initial begin
-    wait (test_start);
-    #1;
-    case (test_name)
-      "workload", "rx_full_rate", "nak_replay", "credits", "skew_fast", "skew_slow", "reset_alone", "reset_all",
-      "capture_stall", "faults", "ring_access", "errors": ;
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
-  end
+  // The first case of a run starts from power-up. Only a case that begins with case_start can follow it.
+  function automatic void check_test_names();
+    foreach (test_list[i])
+      case (test_list[i])
+        "workload", "rx_full_rate", "nak_replay", "credits", "skew_fast", "skew_slow", "reset_alone", "reset_all",
+        "capture_stall", "faults", "ring_access", "errors":
+          if (i > 0)
+            fail($sformatf("test %s can only start a run", test_list[i]));
+        default: fail($sformatf("no test named %s", test_list[i]));
+      endcase
+  endfunction
+
+  function automatic real watchdog_of(input string name);
+    return 60.0;
+  endfunction
 
   // MAIN
   initial begin
     wait (config_done);
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: no verdict after %0.1f us", watchdog_us));
+    forever begin
+      #100.0;
+      if (now_ps() - case_started_ps > longint'(watchdog_us * 1.0e6))
+        fail($sformatf("watchdog: no verdict after %0.1f us", watchdog_us));
+    end
   end
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string names;
+    int from;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        test_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    test_name = test_list[0];
+    check_test_names();
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
     if ($value$plusargs("ack_bound_ps=%d", ack_bound))
@@ -4613,10 +4717,19 @@ module lle_tb;
     config_done = 1'b1;
     check_vectors();
 
-    test_start = 1'b1;
-    wait (test_done);
-    if (deferred_count > 0)
-      fail($sformatf("%s (and %0d more mismatches)", deferred, deferred_count - 1));
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      case_index = i;
+      case_started_ps = now_ps();
+      watchdog_us = watchdog_of(test_name);
+      test_done = 1'b0;
+      test_start = 1'b1;
+      wait (test_done);
+      test_start = 1'b0;
+      #1;
+      if (deferred_count > 0)
+        fail($sformatf("%s (and %0d more mismatches)", deferred, deferred_count - 1));
+    end
     if (!failed) begin
       note($sformatf("%0d device flits sent, %0d captured, %0d lost to realignment, %0d dropped; %0d flits of ours",
                      dev_count, sb_captured, sb_lost, m_drops, our_time7.size()));
