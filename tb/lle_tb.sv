@@ -3852,6 +3852,181 @@ module lle_tb;
     rx_rst_n[lane] = 1'b1;
   endtask
 
+  // TEST: ALIGNMENT RUN, THEN A PAUSE
+  // The device sends a run of alignment words on all four lanes and then nothing for some slots before
+  // its first flit. All four lanes hold an alignment word, so none waits for the others, and the lanes
+  // start on the last word of the run however long the pause.
+  task automatic align_then_pause(input int words, input int pause_slots, input string what);
+    dev_request_t request;
+    logic [31:0] status;
+    dev_auto = 1'b0;
+    wait_device_between_flits();
+    wait_core(60);
+    ring_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("%s: STATUS.aligned is 1 before any alignment word", what));
+    sb_open(1'b1, 1);
+
+    // alignment run, pause, then flits with no alignment word before them
+    dev_align_pending = words;
+    wait (dev_align_pending == 0);
+    request = request_of(REQ_NEW);
+    request.at_slot = align_slot_last + pause_slots + 1;
+    manual_queue.push_back(request);
+    dev_pause = 1'b0;
+    dev_auto = 1'b1;
+    note($sformatf("%s: %0d alignment words up to slot %0d, lanes idle for %0d slots, skews %0d %0d %0d %0d ps",
+                   what, words, align_slot_last, pause_slots, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]));
+    wait_captured(8, 2000.0 + real'(pause_slots), $sformatf("%s: flits after %0d alignment words and a pause of %0d slots",
+                                                          what, words, pause_slots));
+    ring_read(REG_STATUS, status);
+    if (!status[0])
+      fail($sformatf("%s: STATUS.aligned is 0 after the flits were captured", what));
+  endtask
+
+  task automatic test_align_pause();
+    case_start();
+
+    // after power-up
+    align_then_pause(1, 30, "after power-up");
+
+    // after the reset of one lane
+    dev_auto = 1'b0;
+    wait_device_between_flits();
+    wait_core(60);
+    sb_open(1'b0, 1);
+    lane_reset_minimum(2);
+    wait_core(40);
+    align_then_pause(3, 200, "after the reset of lane 2");
+
+    // after the reset of all four lanes, now with lane 3 16 ns late
+    dev_auto = 1'b0;
+    wait_device_between_flits();
+    wait_core(60);
+    sb_open(1'b0, 1);
+    rx_rst_n = 4'b0000;
+    repeat (20) @(posedge rx_clk[0]);
+    lane_skew = '{0, 0, 0, 16000};
+    wait_core(20);
+    #0.1;
+    rx_rst_n = 4'b1111;
+    wait_core(40);
+    align_then_pause(2, 23, "after the reset of all lanes");
+    quiesce();
+    check_receive_counters(2, 8, 0);
+  endtask
+
+  // TEST: LANE RESETS AT 12 AND 16 NS OF SKEW
+  // The scoreboard window closes at the first device flit captured after the reset, which is the first
+  // flit of the new alignment. Recovery runs from the rise of the reset input to that flit's word 0 on
+  // cap_data, and the limit is the specification's recovery time at 16 ns of skew.
+  localparam int RECOVERY_LIMIT_CYCLES = 500;
+
+  task automatic lane_reset_in_traffic(input int lane, input string what, output longint recovery);
+    longint rise_cycle;
+    longint deadline;
+    int first;
+    sb_open(1'b0, 1);
+    sb_arm_slot = slot_made;
+    sb_context = $sformatf(", %s", what);
+    first = cap_flit_cycle.size();
+    lane_reset_minimum(lane);
+    rise_cycle = cycle;
+    deadline = now_ps() + 5000000;
+    while (sb_window) begin
+      @(posedge core_clk);
+      if (now_ps() > deadline)
+        fail($sformatf("no flit captured within 5000 ns %s", what));
+    end
+    sb_arm_slot = -1;
+    recovery = -1;
+    for (int i = first; i < cap_flit_cycle.size() && recovery < 0; i++)
+      if (cap_flit_device[i] >= 0)
+        recovery = cap_flit_first_cycle[i] - rise_cycle;
+  endtask
+
+  // Alignment words come every 33 slots, the closest the device may send them, and the resets fall at
+  // phases swept over that interval. A late lane locked one alignment word apart from the others gives
+  // flits that match no device flit.
+  task automatic reset_sweep(input int late_lane, input longint skew, input int resets);
+    longint recovery;
+    longint worst;
+    longint fall;
+    for (int n = 0; n < 4; n++)
+      lane_skew[n] = (n == late_lane) ? skew : 0;
+    realign_lanes(lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]);
+    dev_align_every = 4;
+    dev_align_burst = 1;
+    wait_captured(8, 2000.0, $sformatf("traffic with lane %0d %0d ps late", late_lane, skew));
+    worst = 0;
+    for (int i = 0; i < resets; i++) begin
+      fall = lane_edge_time(0, align_slot_last) + 33 * 1000 + (i * 33 * 1000) / resets;
+      wait_until_ps(fall);
+      note($sformatf("reset %0d of %0d: lane %0d, %0d ps after an alignment word on lane 0", i + 1, resets, i % 4,
+                     (i * 33 * 1000) / resets));
+      lane_reset_in_traffic(i % 4, $sformatf("after reset %0d of lane %0d with lane %0d %0d ps late", i + 1, i % 4, late_lane, skew),
+                            recovery);
+      if (recovery > worst)
+        worst = recovery;
+      wait_captured(8, 2000.0, $sformatf("flits after reset %0d at %0d ps of skew", i + 1, skew));
+    end
+    note($sformatf("%0d lane resets with lane %0d %0d ps late: worst recovery %0d core cycles", resets, late_lane, skew, worst));
+    sb_context = "";
+    dev_align_every = 0;
+  endtask
+
+  task automatic test_lane_reset_skew();
+    case_start();
+    dev_auto = 1'b1;
+    reset_sweep(3, 16000, 48);
+    reset_sweep(1, 12000, 48);
+    reset_sweep(0, 16000, 48);
+    quiesce();
+    check_receive_counters(146, 292, 0);
+  endtask
+
+  // TEST: RECOVERY AFTER A LANE RESET
+  task automatic test_realign_recovery();
+    longint recovery;
+    longint worst;
+    int over;
+    int lane;
+    case_start();
+    dev_auto = 1'b1;
+    realign_lanes(0, 16000, 5000, 11000);
+    setup_transmit(0, 200, 3000);
+    dev_return_credits = 1'b1;
+    set_control(CTL_GEN);
+    dev_align_every = 4;
+    dev_align_burst = 1;
+    wait_captured(20, 3000.0, "traffic at 16 ns skew");
+    worst = 0;
+    over = 0;
+    for (int i = 0; i < 12; i++) begin
+      wait_ns(real'(random_range(100, 400)) + real'(random_range(0, 999)) / 1000.0);
+      lane = random_range(0, 3);
+      lane_reset_in_traffic(lane, $sformatf("after reset %0d of lane %0d", i + 1, lane), recovery);
+      note($sformatf("reset %0d of lane %0d: first flit of the new alignment on cap_data %0d core cycles after the rise",
+                     i + 1, lane, recovery));
+      if (recovery > worst)
+        worst = recovery;
+      if (recovery > RECOVERY_LIMIT_CYCLES)
+        over++;
+      wait_captured(8, 2000.0, $sformatf("flits after reset %0d", i + 1));
+    end
+    note($sformatf("12 lane resets at 16 ns of skew: worst recovery %0d core cycles, limit %0d", worst, RECOVERY_LIMIT_CYCLES));
+    sb_context = "";
+    if (over > 0)
+      fail($sformatf("%0d of 12 lane resets took over %0d core cycles to the first flit of the new alignment, the worst %0d",
+                     over, RECOVERY_LIMIT_CYCLES, worst));
+    dev_align_every = 0;
+    wait_accepted(rx_expected + 10, 2000.0, "our flits after the lane resets");
+    quiesce();
+    check_receive_counters(12, 24, 0);
+    check_transmit_counters(0, 0, 0, 0, 0);
+    check_ack_fields();
+  endtask
+
   // CORE AND RING RESETS
   task automatic core_reset_alone();
     logic [31:0] value;
@@ -4638,6 +4813,33 @@ module lle_tb;
     wait (!test_start);
   end
 
+  initial forever begin
+    wait (test_start);
+    if (test_name == "align_pause") begin
+      test_align_pause();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "lane_reset_skew") begin
+      test_lane_reset_skew();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "realign_recovery") begin
+      test_realign_recovery();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
   // The first case of a run starts from power-up. Only a case that begins with case_start can follow it.
   function automatic void check_test_names();
     foreach (test_list[i])
@@ -4646,12 +4848,16 @@ module lle_tb;
         "capture_stall", "faults", "ring_access", "errors":
           if (i > 0)
             fail($sformatf("test %s can only start a run", test_list[i]));
+        "align_pause", "lane_reset_skew", "realign_recovery": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
 
   function automatic real watchdog_of(input string name);
-    return 60.0;
+    case (name)
+      "lane_reset_skew": return 200.0;
+      default: return 60.0;
+    endcase
   endfunction
 
   // MAIN
