@@ -3615,6 +3615,110 @@ module lle_tb;
     check_ack_fields();
   endtask
 
+  // TEST: REPLAY TIMER ACROSS A REPEAT
+  // The timer counts from flit 0 on, since the device acknowledges nothing. A repeat is a fault action and
+  // no replay, so it neither stops nor restarts the timer. The specification gives no latency from the
+  // timer to the first replayed word, so the bench allows the flit in progress and then the NAK-to-replay
+  // bound of 9 cycles.
+  localparam int FLIT_CYCLES = 8;
+  localparam int REPLAY_START_LIMIT = 9;
+
+  task automatic wait_record(input int kind, input int number, input int from, input real limit_ns, input string what,
+                             output int index);
+    longint deadline;
+    deadline = now_ps() + longint'(limit_ns * 1000.0);
+    index = find_record(kind, number, from);
+    while (index < 0) begin
+      @(posedge core_clk);
+      if (now_ps() > deadline)
+        fail($sformatf("%s: not seen within %0.0f ns", what, limit_ns));
+      index = find_record(kind, number, from);
+    end
+  endtask
+
+  task automatic test_replay_timer_repeat();
+    int records;
+    int first;
+    int repeat_copy;
+    int replay;
+    longint start;
+    longint timeout;
+    timeout = 425;
+    case_start();
+    setup_transmit(0, 200, 3000);
+    ring_write(16'h2000, fault_entry(2, 19, 0, 0, 16'h0));
+    ring_write(REG_FAULT_COUNT, 32'd1);
+    ring_write(REG_REPLAY_TIMEOUT, 32'(timeout));
+    plan_repeat_abs.push_back(19);
+    records = our_time7.size();
+    set_control(CTL_GEN | CTL_FAULT);
+    wait_record(OUR_DUPLICATE, 0, records, 4000.0, "replay of flit 0 by the timer", replay);
+    first = find_record(OUR_NEW, 0, records);
+    repeat_copy = find_record(OUR_DUPLICATE, 19, records);
+    start = our_cycle0[replay] - our_cycle0[first];
+    note($sformatf("timer replay: flit 0 again on tx_data %0d core cycles after its first word 0, REPLAY_TIMEOUT %0d",
+                   start, timeout));
+    if (repeat_copy < 0 || repeat_copy > replay)
+      fail("the second copy of flit 19 did not leave before the timer replay");
+    if (start > timeout + FLIT_CYCLES + REPLAY_START_LIMIT)
+      fail($sformatf("the timer replay starts %0d core cycles after flit 0 left, over REPLAY_TIMEOUT %0d, the flit in progress and %0d cycles",
+                     start, timeout, REPLAY_START_LIMIT));
+    if (start < timeout)
+      fail($sformatf("the timer replay starts %0d core cycles after flit 0 left, before REPLAY_TIMEOUT %0d", start, timeout));
+    ring_write(REG_REPLAY_TIMEOUT, 32'd0);
+    set_control(32'h0);
+    wait_tx_quiet(64, 4000.0);
+    ring_expect_range(CNT_REPLAY_TIMEOUTS, 1, 2, "REPLAY_TIMEOUTS after the timer replay");
+    ring_expect(CNT_REPLAYS, 32'd0, "REPLAYS with no NAK received");
+    ring_expect(CNT_FAULTS_APPLIED, 32'd1, "FAULTS_APPLIED after the repeat");
+  endtask
+
+  // TEST: REPLAY_TIMEOUT LOWERED BELOW THE COUNT
+  // A count that has passed the new value has reached it, so the timer replay starts once the write has
+  // acted. The write has acted by the time its response is on ring_out.
+  task automatic test_replay_timeout_lowered();
+    int records;
+    int first;
+    int replay;
+    longint sent;
+    longint answered;
+    case_start();
+    setup_transmit(0, 200, 3000);
+    ring_write(REG_REPLAY_TIMEOUT, 32'd2677);
+    ring_write(REG_FLIT_LIMIT, 32'd3);
+    records = our_time7.size();
+    set_control(CTL_GEN);
+    wait_record(OUR_NEW, 0, records, 1000.0, "flit 0", first);
+    while (cycle < our_cycle0[first] + 835)
+      @(posedge core_clk);
+
+    // lowered 835 cycles after flit 0 left, with the three flits outstanding
+    sent = cycle;
+    answered = -1;
+    fork
+      ring_write(REG_REPLAY_TIMEOUT, 32'd274);
+      begin
+        wait (ring_busy);
+        wait (ring_answered);
+        answered = cycle;
+      end
+    join
+    wait_record(OUR_DUPLICATE, 0, records, 4000.0, "replay of flit 0 after REPLAY_TIMEOUT was lowered to 274", replay);
+    note($sformatf("REPLAY_TIMEOUT 2677 lowered to 274 from cycle %0d to %0d after flit 0; flit 0 again on tx_data at cycle %0d",
+                   sent - our_cycle0[first], answered - our_cycle0[first], our_cycle0[replay] - our_cycle0[first]));
+    if (find_record(OUR_NEW, 3, records) >= 0)
+      fail("flit 3 left with FLIT_LIMIT at 3");
+    if (our_cycle0[replay] < sent)
+      fail("the timer replay started before REPLAY_TIMEOUT was lowered");
+    if (our_cycle0[replay] > answered + REPLAY_START_LIMIT)
+      fail($sformatf("the timer replay starts %0d core cycles after the response to the write lowering REPLAY_TIMEOUT to 274, over %0d",
+                     our_cycle0[replay] - answered, REPLAY_START_LIMIT));
+    ring_write(REG_REPLAY_TIMEOUT, 32'd0);
+    set_control(32'h0);
+    wait_tx_quiet(64, 4000.0);
+    ring_expect_range(CNT_REPLAY_TIMEOUTS, 1, 2, "REPLAY_TIMEOUTS after the timer replay");
+  endtask
+
   // LANE RESETS AND REALIGNMENT
   function automatic longint ring_index_at(input longint moment);
     return longint'($floor(real'(moment - ring_t0) / ring_period));
@@ -4840,6 +4944,24 @@ module lle_tb;
     wait (!test_start);
   end
 
+  initial forever begin
+    wait (test_start);
+    if (test_name == "replay_timer_repeat") begin
+      test_replay_timer_repeat();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "replay_timeout_lowered") begin
+      test_replay_timeout_lowered();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
   // The first case of a run starts from power-up. Only a case that begins with case_start can follow it.
   function automatic void check_test_names();
     foreach (test_list[i])
@@ -4848,7 +4970,7 @@ module lle_tb;
         "capture_stall", "faults", "ring_access", "errors":
           if (i > 0)
             fail($sformatf("test %s can only start a run", test_list[i]));
-        "align_pause", "lane_reset_skew", "realign_recovery": ;
+        "align_pause", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
