@@ -53,14 +53,14 @@
       "+test=rx_full_rate",
       "+test=nak_replay",
       "+test=credits",
-      "+test=skew_fast",
-      "+test=skew_slow",
-      "+test=reset_alone",
+      "+test=skew_fast,align_pause",
+      "+test=skew_slow,realign_recovery",
+      "+test=reset_alone,lane_reset_skew",
       "+test=reset_all",
       "+test=capture_stall",
-      "+test=faults",
+      "+test=faults,replay_timer_repeat",
       "+test=ring_access",
-      "+test=errors"
+      "+test=errors,replay_timeout_lowered"
     ]
   },
   "spec": "doc/interface.rst",
