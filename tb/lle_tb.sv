@@ -384,7 +384,8 @@ module lle_tb;
   int tlp_vc [$];
 
   // DEVICE TRANSMITTER
-  localparam int DEV_MAX = 8192;
+  // The three sweeps of lane_reset_skew, after reset_alone, send about 9,500 device flits.
+  localparam int DEV_MAX = 16384;
   localparam int REQ_NEW = 0;
   localparam int REQ_IDLE = 1;
   localparam int REQ_RESEND = 2;
