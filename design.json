@@ -53,7 +53,7 @@
       "+test=rx_full_rate",
       "+test=nak_replay",
       "+test=credits",
-      "+test=skew_fast,align_pause",
+      "+test=skew_fast,align_pause,hold_timeout",
       "+test=skew_slow,realign_recovery",
       "+test=reset_alone,lane_reset_skew",
       "+test=reset_all",

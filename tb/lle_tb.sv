@@ -4021,6 +4021,75 @@ module lle_tb;
     check_receive_counters(2, 8, 0);
   endtask
 
+  // TEST: A HOLD THAT TIMES OUT BEFORE THE FIRST MATCH
+  // All four lanes are reset, so the spread is unknown, and lane 3 leaves reset one slot after the
+  // alignment word. The other lanes hold theirs for 24 core cycles and time out with about 22 words
+  // behind the head. The search then starts again from the drain, which takes about 360 core cycles
+  // at one word in 17. An alignment word 200 slots after the missed one comes during the drain and
+  // is discarded, and the lanes align on the next one, 500 slots later.
+  function automatic int first_flit_after(input longint slot);
+    int f;
+    f = dev_count;
+    while (f > 0 && dev_slot0[f - 1] > slot)
+      f--;
+    return f;
+  endfunction
+
+  task automatic test_hold_timeout();
+    longint slot;
+    longint release_time [4];
+    longint drain_align;
+    longint final_align;
+    int missed_from;
+    int final_from;
+    case_start();
+    dev_auto = 1'b1;
+    sb_open(1'b1, 1);
+    sb_arm_slot = 64'h7FFF_FFFF_FFFF_FFFF;
+    rx_rst_n = 4'b0000;
+    repeat (20) @(posedge rx_clk[0]);
+    wait_device_between_flits();
+    lane_skew = '{0, 250, 610, 1900};
+    wait_core(20);
+
+    // lane 3 misses the alignment word
+    slot = release_slot(4'b1111);
+    dev_align_at = slot;
+    for (int n = 0; n < 4; n++)
+      release_time[n] = lane_edge_time(n, (n == 3) ? slot - 2 : slot - 3) + longint'(rx_period / 3.0);
+    fork
+      begin wait_until_ps(release_time[0]); rx_rst_n[0] = 1'b1; end
+      begin wait_until_ps(release_time[1]); rx_rst_n[1] = 1'b1; end
+      begin wait_until_ps(release_time[2]); rx_rst_n[2] = 1'b1; end
+      begin wait_until_ps(release_time[3]); rx_rst_n[3] = 1'b1; end
+    join
+    wait (slot_made > slot);
+    missed_from = first_flit_after(slot);
+
+    // one alignment word during the drain, one after it
+    wait (slot_made >= slot + 200);
+    dev_align_pending = 1;
+    wait (dev_align_pending == 0);
+    drain_align = align_slot_last;
+    sb_arm_slot = drain_align;
+    wait (slot_made >= drain_align + 500);
+    dev_align_pending = 1;
+    wait (dev_align_pending == 0);
+    final_align = align_slot_last;
+    wait (slot_made > final_align);
+    final_from = first_flit_after(final_align);
+    note($sformatf("lane 3 missed the alignment word of slot %0d; alignment words at slots %0d and %0d",
+                   slot, drain_align, final_align));
+    wait_captured(8, 3000.0, "flits after a hold timed out with the spread unknown");
+    sb_arm_slot = -1;
+    if (sb_window)
+      fail("no realignment on the alignment word after the drain");
+    for (int i = 0; i < cap_flit_device.size(); i++)
+      if (cap_flit_device[i] >= missed_from && cap_flit_device[i] < final_from)
+        fail($sformatf("device flit %0d, sent during the drain after a hold timed out, was captured", cap_flit_device[i]));
+    quiesce();
+  endtask
+
   // TEST: LANE RESETS AT 12 AND 16 NS OF SKEW
   // The scoreboard window closes at the first device flit captured after the reset, which is the first
   // flit of the new alignment. Recovery runs from the rise of the reset input to that flit's word 0 on
@@ -4929,6 +4998,15 @@ module lle_tb;
 
   initial forever begin
     wait (test_start);
+    if (test_name == "hold_timeout") begin
+      test_hold_timeout();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
     if (test_name == "lane_reset_skew") begin
       test_lane_reset_skew();
       test_done = 1'b1;
@@ -4971,7 +5049,7 @@ module lle_tb;
         "capture_stall", "faults", "ring_access", "errors":
           if (i > 0)
             fail($sformatf("test %s can only start a run", test_list[i]));
-        "align_pause", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered": ;
+        "align_pause", "hold_timeout", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
