@@ -4094,7 +4094,7 @@ module lle_tb;
   // The scoreboard window closes at the first device flit captured after the reset, which is the first
   // flit of the new alignment. Recovery runs from the rise of the reset input to that flit's word 0 on
   // cap_data, and the limit is the specification's recovery time at 16 ns of skew.
-  localparam int RECOVERY_LIMIT_CYCLES = 500;
+  localparam int RECOVERY_LIMIT_CYCLES = 350;
 
   task automatic lane_reset_in_traffic(input int lane, input string what, output longint recovery);
     longint rise_cycle;
