@@ -169,3 +169,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,387 (54.1%)
+   * - ``rtl_fix_pass``
+     - a3eb45f
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +7.0 (core_clk, func, SS)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,513 (54.4%)
