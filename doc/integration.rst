@@ -8,16 +8,19 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-These notes describe release 1.3. The release run ``release_1_3`` (``runs/release_1_3``) is
-``make signoff`` on a clean checkout of commit 85c2cdd, from synthesis to GDS and the sign-off
-command. Its sign-off command failed only ``rebuilt``, since the committed views were release
-1.2's. With this run's views committed, the sign-off command passes on the same layout, and the
-views in ``views/`` are this run's. The hand-off SDCs described below come from a later commit
-and were read back on the same layout (Read-back, below).
+These notes describe release 1.4, commit 14250c4, which carries the RTL fixes of the alignment
+search and the replay timer. Its layout comes from two runs of ``make signoff`` from synthesis to
+GDS and the sign-off command (``runs/release_1_4``). Run ``rtl_fix_pass`` built it from a clean
+checkout of commit a3eb45f, and the release run ``release_1_4`` repeats the flow from a clean
+checkout of 14250c4. The views in ``views/`` are those of ``rtl_fix_pass``, committed in 14250c4,
+and every figure below is from that run unless it names another. In that run ``make own-checks``,
+``make scan-shift``, ``make views`` and ``make macro-timing`` passed. Its sign-off command failed
+only ``rebuilt``, against the views of release 1.3 then committed, and ``record``, since the
+excepted endpoints had moved from 776 to 794.
 
 Every clock tree meets its skew and insertion limits at both corners, and the registers behind
 every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface
-budgets, below). The timing models' clock-to-output arcs lie within 0.87 ps of the routed block's,
+budgets, below). The timing models' clock-to-output arcs lie within 0.98 ps of the routed block's,
 against 2 ps (Output model optimism, below).
 Figures that pass through an SRAM macro rest on the kit's typical-only macro views and are
 estimates.
@@ -28,8 +31,8 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views`` and reads
 each one back (``make check-views``, below). It runs no stage of the flow, so it follows
 ``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
-On the layout of ``release_1_3``, at commit 209b0f7, it took about 13 minutes, with the writing
-sessions and then the read-back sessions running four at a time.
+In ``rtl_fix_pass`` it took about 12 minutes, with the writing sessions and then the read-back
+sessions running four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +147,10 @@ holds M7 obstructions in six vertical stripes, each a third of a sixth of the wi
 (916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
 abstract leaves them out, so that the stripes are open to the top.
 
-With the supply straps and the block's own M7 wiring, the free M7 columns of ``release_1_3``
+With the supply straps and the block's own M7 wiring, the free M7 columns of ``rtl_fix_pass``
 are these, stripes included. Each runs from the VDD strap west of its stripe to the VSS strap
-east of it, except where the block's own M7 wiring comes closer. That wiring starts the first
-column 0.119 um and the fourth 0.126 um east of the VDD strap, and ends the first 0.106 um short
-of the VSS strap.
+east of it, except where the block's own M7 wiring comes closer. That wiring starts the fourth
+column 0.126 um east of the VDD strap and ends the fifth 0.118 um short of the VSS strap.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +159,8 @@ of the VSS strap.
      - free column around it (um)
      - free width (um)
    * - 9.777 to 19.554
-     - 9.696 to 19.648
-     - 9.952
+     - 9.577 to 19.754
+     - 10.177
    * - 39.108 to 48.885
      - 38.908 to 49.085
      - 10.177
@@ -169,13 +171,13 @@ of the VSS strap.
      - 97.696 to 107.747
      - 10.051
    * - 127.101 to 136.878
-     - 126.901 to 137.078
-     - 10.177
+     - 126.901 to 136.960
+     - 10.059
    * - 156.432 to 166.209
      - 156.232 to 166.409
      - 10.177
 
-Smaller free columns lie between them, 95.373 um or 1,484 tracks (54.0%) free in all.
+Smaller free columns lie between them, 89.904 um or 1,398 tracks (50.9%) free in all.
 
 Power
 -----
@@ -188,15 +190,15 @@ Power
 - VSS has 14 straps, at x = 1.308, 7.945, 19.754, 37.276, 49.085, 66.607, 78.416, 95.938, 107.747,
   125.269, 137.078, 154.600, 166.409 and 172.502 um, the plan's 14 pairs. The six VSS straps east
   of the reserved stripes, missing from earlier passes, are now present. The grid was fixed
-  before ``release_1_0``. The abstract's read-back of ``release_1_3`` finds
+  before ``release_1_0``. The abstract's read-back of ``rtl_fix_pass`` finds
   14 VDD straps of use POWER and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the
   core's full height.
 - Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
   from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
-  Sign-off of ``release_1_3`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
-  on VSS, both worst at the ``u_eb3`` macros, with each rail fed at its 14 M7 pins. The top's drop
+  Sign-off of ``rtl_fix_pass`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
+  on VSS, both worst at ``u_eb3.u_bank0``, with each rail fed at its 14 M7 pins. The top's drop
   to the block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
-- Power on the ``workload`` run of ``release_1_3`` is 142.4 mW at SS,
+- Power on the ``workload`` run of ``rtl_fix_pass`` is 142.4 mW at SS,
   117.4 mW of it in the macros as above (estimate).
 
 Clocks
@@ -241,7 +243,7 @@ For the chip's tree balancing, the models' clock tree paths are the earliest and
 the block's registers, rising edge, without derate. They equal the routed block's own figures at
 each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, the
 mean at SS and the macro clock pins' offsets from the mean are from ``make own-checks``. All are
-from ``release_1_3``. The chip balances its clock trees to these figures as
+from ``rtl_fix_pass``. The chip balances its clock trees to these figures as
 given.
 
 .. list-table::
@@ -254,47 +256,47 @@ given.
      - register mean SS (ps)
      - macro clock pins from the mean, SS / FF (ps)
    * - ``core_clk``
-     - 224.2 to 290.2
-     - 152.8 to 208.6
-     - 323.3 / 226.5
-     - 289.0
-     - -23.2 to -10.2 / -15.4 to -0.6
+     - 193.1 to 256.9
+     - 140.2 to 194.3
+     - 298.0 / 215.8
+     - 269.0
+     - -29.6 to -3.5 / -23.9 to +6.4
    * - ``rx_clk0``
-     - 57.9 to 71.4
-     - 39.6 to 50.2
-     - 87.6 / 58.5
-     - 82.3
-     - -12.8 to -9.9 / -11.1 to -8.1
+     - 58.1 to 73.7
+     - 39.8 to 53.0
+     - 89.4 / 61.1
+     - 83.8
+     - -14.3 to -9.2 / -12.9 to -7.2
    * - ``rx_clk1``
-     - 51.6 to 67.3
-     - 35.0 to 47.8
-     - 92.0 / 59.7
-     - 87.3
-     - -23.0 to -22.0 / -17.1 to -15.9
+     - 50.4 to 69.2
+     - 33.4 to 51.5
+     - 94.4 / 63.7
+     - 88.7
+     - -24.4 to -22.7 / -18.9 to -17.2
    * - ``rx_clk2``
-     - 50.5 to 69.7
-     - 33.4 to 51.8
-     - 95.5 / 64.7
-     - 88.9
-     - -25.1 to -23.4 / -19.7 to -17.7
+     - 56.9 to 66.8
+     - 38.1 to 45.4
+     - 80.5 / 52.6
+     - 77.1
+     - -10.3 to -6.7 / -8.4 to -4.6
    * - ``rx_clk3``
-     - 52.2 to 70.0
-     - 36.2 to 52.4
-     - 94.8 / 64.4
-     - 89.8
-     - -25.7 to -23.5 / -20.5 to -18.2
+     - 60.4 to 71.8
+     - 41.9 to 49.9
+     - 87.2 / 57.8
+     - 84.4
+     - -15.3 to -14.6 / -11.5 to -10.5
    * - ``ring_clk``
-     - 62.4 to 73.0
-     - 42.9 to 50.9
-     - 93.8 / 60.3
-     - 91.5
+     - 62.1 to 73.4
+     - 42.4 to 52.3
+     - 93.3 / 61.5
+     - 89.6
      - no macro
 
 The ``core_clk`` tree meets both of the block's limits at both corners. Its skew with the macros
-is 57.5 ps at SS against 80 ps. The earliest clock pin is the macro pin
-``u_replay.g_bank[0].u_low.u_macro/clk`` at 265.8 ps and the latest the register
-``u_capture.g_entry[0].g_slice[2].value[17]`` at 323.3 ps, 26.7 ps under the 350 ps insertion
-limit. At FF the skew is 52.2 ps and the insertion 226.5 ps. The five lane and ring trees meet
+is 58.6 ps at SS against 80 ps. The earliest clock pin is the macro pin
+``u_eb3.u_bank0.u_macro/rclk`` at 239.4 ps and the latest the register
+``u_tx_gen.new_word[168]`` at 298.0 ps, 52.0 ps under the 350 ps insertion limit. At FF the skew
+is 51.1 ps and the insertion 215.8 ps. The five lane and ring trees meet
 both limits at both corners.
 
 Interface budgets
@@ -306,9 +308,9 @@ block's clock at its registers (``at_mean_arrival``), so the chip's launching an
 registers must sit at that insertion delay for the budgets to hold.
 
 The block's registers behind each group of ports must lie within 5% of their clock's period of
-its mean arrival. On ``release_1_3`` every group meets this at both corners.
-The farthest registers are in the transmit group, ``u_tx_out.tx_data3[44]`` 20.7 ps early at SS
-and ``u_tx_out.tx_data0[44]`` 25.7 ps late at FF. The
+its mean arrival. On ``rtl_fix_pass`` every group meets this at both corners.
+The farthest register is ``u_tx_out.skid_data[190]`` in the transmit group, 19.5 ps early at SS
+and 19.9 ps early at FF. The
 capture output registers have one clock gate for each 64-bit slice of ``cap_data``
 (``u_capture.g_output[S].word[B]``). The ``cap_last`` and ``cap_status`` registers go with the
 slice of bits 127 to 64, as ``g_output[1].g_control.last`` and ``word_status``, and the netlist
@@ -327,49 +329,49 @@ measured on the routed block, so they include these offsets.
    * - ``tx_*``
      - ``core_clk``
      - 523
-     - -20.7 to +18.5
-     - -13.7 to +25.7
+     - -19.5 to +0.8
+     - -19.9 to +7.4
      - 47.0
    * - ``cap_*``
      - ``core_clk``
      - 292
-     - -17.2 to +7.7
-     - -14.1 to +5.0
+     - -18.3 to +14.5
+     - -17.6 to +13.0
      - 47.0
    * - lane 0
      - ``rx_clk0``
      - 65
-     - -3.4 to +5.3
-     - -3.3 to +4.9
+     - -6.1 to +5.5
+     - -6.1 to +5.3
      - 50.0
    * - lane 1
      - ``rx_clk1``
      - 65
-     - -3.2 to +4.7
-     - -3.4 to +4.0
+     - -6.1 to +5.5
+     - -7.4 to +6.1
      - 50.0
    * - lane 2
      - ``rx_clk2``
      - 65
-     - -6.1 to +6.6
-     - -6.4 to +7.1
+     - -2.0 to +3.4
+     - -2.2 to +3.1
      - 50.0
    * - lane 3
      - ``rx_clk3``
      - 65
-     - -2.6 to +5.0
-     - -3.4 to +5.4
+     - -1.1 to +2.0
+     - -1.1 to +2.0
      - 50.0
    * - ``ring_*``
      - ``ring_clk``
      - 66
-     - -0.6 to +1.9
-     - -1.1 to +1.8
+     - -0.6 to +3.8
+     - -0.8 to +4.3
      - 250.0
 
-Sign-off measures the same spread against its own mean (268 ps at SS). In ``release_1_3``
-its port-skew check passes on ``core_clk`` with 20.9, 20.5 and 23.6 ps at SS, TT
-and FF against 47.05 ps, and none of the 835 port registers is over.
+Sign-off measures the same spread against its own mean (249 ps at SS). In ``rtl_fix_pass``
+its port-skew check passes on ``core_clk`` with 23.7, 21.1 and 20.6 ps at SS, TT
+and FF against 47.05 ps, and none of the 832 port registers is over.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +405,7 @@ and FF against 47.05 ps, and none of the 835 port registers is over.
      - none
      - asynchronous, at most 800 ps to the reset synchronizers inside
 
-The models' arcs on ``release_1_3``, measured against each port's own clock
+The models' arcs on ``rtl_fix_pass``, measured against each port's own clock
 at the pin, at SS and FF. The routed block gives the same setup and hold to 0.01 ps. For outputs
 the model gives one clock-to-output, the latest, at 10 fF beyond the pin. The routed block's
 earliest is listed beside it, since the chip's hold checks on these outputs need it and the model
@@ -420,51 +422,51 @@ does not carry it.
      - block FF (ps)
    * - ``rx_data0[5]``
      - setup / hold to ``rx_clk0``
-     - 80.1 / -37.2
-     - 80.1 / -37.2
-     - 27.9 / -8.8
-     - 27.9 / -8.8
+     - 73.8 / -30.5
+     - 73.8 / -30.5
+     - 22.7 / -2.9
+     - 22.7 / -2.9
    * - ``ring_in_data[3]``
      - setup / hold to ``ring_clk``
-     - 92.2 / -51.7
-     - 92.2 / -51.7
-     - 32.9 / -13.7
-     - 32.9 / -13.7
+     - 91.8 / -51.9
+     - 91.8 / -51.9
+     - 32.0 / -12.5
+     - 32.0 / -12.5
    * - ``tx_ready``
      - setup / hold to ``core_clk``
-     - 91.6 / 178.7
-     - 91.6 / 178.7
-     - 46.3 / 129.8
-     - 46.3 / 129.8
+     - 128.0 / 124.3
+     - 128.0 / 124.3
+     - 78.6 / 108.1
+     - 78.6 / 108.1
    * - ``cap_ready``
      - setup / hold to ``core_clk``
-     - 39.4 / 155.9
-     - 39.4 / 155.9
-     - 2.8 / 123.9
-     - 2.8 / 123.9
+     - 57.2 / 130.8
+     - 57.2 / 130.8
+     - -3.3 / 106.2
+     - -3.3 / 106.2
    * - ``tx_data0[5]``
      - ``core_clk`` to output, latest / earliest
-     - 421.9
-     - 422.4 / 393.0
-     - 273.8
-     - 274.3 / 260.7
+     - 394.0
+     - 394.4 / 368.9
+     - 256.7
+     - 257.2 / 246.2
    * - ``cap_data[0]``
      - ``core_clk`` to output, latest / earliest
-     - 410.2
-     - 410.7 / 383.2
-     - 252.9
-     - 253.3 / 242.9
+     - 383.8
+     - 384.1 / 359.2
+     - 250.5
+     - 250.8 / 238.5
    * - ``ring_out_data[3]``
      - ``ring_clk`` to output, latest / earliest
-     - 202.2
-     - 202.7 / 185.6
-     - 115.2
-     - 115.7 / 110.2
+     - 201.5
+     - 202.0 / 184.9
+     - 116.0
+     - 116.5 / 110.6
 
 - The hold figures of ``tx_ready`` and ``cap_ready`` are large because the block's ``core_clk``
-  tree is about 290 ps deep. With the chip's registers balanced to the block's mean, the SDC's
+  tree is about 270 ps deep. With the chip's registers balanced to the block's mean, the SDC's
   hold of 0 ps is what the chip must meet.
-- In the routed block a port's earliest clock-to-output lies up to 32.8 ps (SS) and 18.2 ps (FF)
+- In the routed block a port's earliest clock-to-output lies up to 34.1 ps (SS) and 19.6 ps (FF)
   below its latest. A chip hold check that takes the model alone is optimistic by up to that much.
 - The models' latest clock-to-output lies slightly below the block's, as below.
 
@@ -479,9 +481,9 @@ out early by about the delay of that load through the wire. No option of the wri
 the SDC changes this.
 
 The flow therefore moves every output's port buffer to its pin before the first repair (556
-buffers on ``release_1_3``), and the register's own driver carries the long wire inside the
+buffers on ``rtl_fix_pass``), and the register's own driver carries the long wire inside the
 block, where the model times it in full. At 10 fF beyond the pin the models' clock to output then
-lies below the routed block's by at most these amounts, as the read-back of ``release_1_3``
+lies below the routed block's by at most these amounts, as the read-back of ``rtl_fix_pass``
 measures them, and no output is outside the check's 2 ps.
 
 .. list-table::
@@ -492,16 +494,16 @@ measures them, and no output is outside the check's 2 ps.
      - worst port, model / block (ps)
      - outputs more than 2 ps apart
    * - SS
-     - 0.85
-     - ``scan_out[15]``, 362.5 / 363.4
+     - 0.98
+     - ``scan_out[0]``, 425.2 / 426.2
      - 0
    * - TT
-     - 0.82
-     - ``scan_out[15]``, 275.5 / 276.3
+     - 0.84
+     - ``scan_out[0]``, 330.1 / 331.0
      - 0
    * - FF
-     - 0.87
-     - ``scan_out[15]``, 225.5 / 226.4
+     - 0.88
+     - ``scan_out[0]``, 279.5 / 280.4
      - 0
 
 The difference grows with the chip's load, which the constraints hold to 10 fF (Pins, above).
@@ -548,12 +550,12 @@ The flops of the reset synchronizers have an asynchronous clear and are in no ch
    * - chains
      - clock
      - flops each
-   * - 0, 1, 3, 4, 6, 7, 9
+   * - 0
      - ``core_clk``
-     - 801
-   * - 2, 5, 8, 10
+     - 805
+   * - 1 to 10
      - ``core_clk``
-     - 802
+     - 806
    * - 11 to 14
      - ``rx_clk0`` to ``rx_clk3``
      - 177
@@ -561,13 +563,13 @@ The flops of the reset synchronizers have an asynchronous clear and are in no ch
      - ``ring_clk``
      - 306
 
-There are 9,829 scan flops in all, 8,815 of them on ``core_clk``. In functional use the top holds ``test_mode`` and ``scan_en``
+There are 9,879 scan flops in all, 8,865 of them on ``core_clk``. In functional use the top holds ``test_mode`` and ``scan_en``
 at 0. To shift:
 
 - Set ``test_mode`` to 1. Every synchronizer and reset synchronizer then passes its input straight
   through, so the reset inputs reach the flops directly, and the top holds all six resets high.
 - Set ``scan_en`` to 1, which selects ``SI`` on every scan flop and opens every clock gate.
-- Run all six clocks at up to 100 MHz (the ``shift`` SDC), for 802 cycles to fill every chain.
+- Run all six clocks at up to 100 MHz (the ``shift`` SDC), for 806 cycles to fill every chain.
   Each chain shifts on its own clock, the lane and ring chains in fewer cycles.
 - Every stage inverts, since the scan flop (``SDFH``) has only ``QN``. ``lle_scan_chains.txt``
   gives each flop's chain and position, from which the expected pattern follows.
@@ -575,15 +577,15 @@ at 0. To shift:
 ``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
 ``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
 start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
-compared bits. On ``release_1_3`` the 16 chains gave 10,853 compared bits
-(the 9,829 flops plus 64 for each chain) and no miss.
+compared bits. On ``rtl_fix_pass`` the 16 chains gave 10,903 compared bits
+(the 9,879 flops plus 64 for each chain) and no miss.
 
 Gray pointer buses
 ------------------
 
 Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
 read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
-``make own-checks`` on ``release_1_3``. The delay runs from the launch
+``make own-checks`` on ``rtl_fix_pass``. The delay runs from the launch
 register's clock pin, and the skew is the spread of the bits' arrivals. The limits are 150 ps of
 skew and 800 ps a bit.
 
@@ -598,59 +600,58 @@ skew and 800 ps a bit.
      - FF largest delay (ps)
    * - ``u_eb0.read_gray``
      - ``core_clk`` to ``rx_clk0``
-     - 38.4
-     - 126.8
-     - 22.2
-     - 67.6
+     - 32.6
+     - 121.9
+     - 18.8
+     - 64.2
    * - ``u_eb0.write_gray``
      - ``rx_clk0`` to ``core_clk``
-     - 34.9
-     - 118.6
-     - 18.3
-     - 62.1
+     - 31.4
+     - 115.1
+     - 16.7
+     - 60.4
    * - ``u_eb1.read_gray``
      - ``core_clk`` to ``rx_clk1``
-     - 44.2
-     - 130.9
-     - 24.2
-     - 69.5
+     - 34.4
+     - 122.3
+     - 18.3
+     - 64.3
    * - ``u_eb1.write_gray``
      - ``rx_clk1`` to ``core_clk``
-     - 47.1
-     - 136.2
-     - 24.8
-     - 70.8
+     - 30.0
+     - 115.3
+     - 16.9
+     - 60.7
    * - ``u_eb2.read_gray``
      - ``core_clk`` to ``rx_clk2``
-     - 36.1
-     - 123.7
-     - 20.3
-     - 65.7
+     - 43.9
+     - 129.7
+     - 24.7
+     - 68.6
    * - ``u_eb2.write_gray``
      - ``rx_clk2`` to ``core_clk``
-     - 41.3
-     - 122.8
-     - 23.9
-     - 64.3
+     - 33.3
+     - 118.7
+     - 17.2
+     - 61.8
    * - ``u_eb3.read_gray``
      - ``core_clk`` to ``rx_clk3``
-     - 40.4
-     - 129.0
-     - 23.4
-     - 68.9
+     - 35.7
+     - 122.6
+     - 19.1
+     - 64.3
    * - ``u_eb3.write_gray``
      - ``rx_clk3`` to ``core_clk``
-     - 39.8
-     - 123.3
-     - 22.9
-     - 64.6
+     - 36.4
+     - 120.0
+     - 19.1
+     - 62.5
 
 Read-back
 ---------
 
 ``make check-views`` reads each view as the top would, one session a part, and fails where a part
-fails. On the layout of ``release_1_3``, at commit 209b0f7, it took 10 minutes, most of it in
-the 18 port-slack sessions.
+fails. In ``rtl_fix_pass`` it took about 10 minutes, most of it in the 18 port-slack sessions.
 
 .. list-table::
    :header-rows: 1
@@ -658,38 +659,37 @@ the 18 port-slack sessions.
 
    * - part
      - what is checked
-     - ``release_1_3``
+     - ``rtl_fix_pass``
    * - abstract
      - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
        VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
        at least the layer's minimum width; M7 columns free for a third of the tracks, each
        reserved stripe inside one
-     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 54.0%
+     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 50.9%
        of M7 free
    * - netlist
      - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
-     - passes: 60,274 instances, 20 macros, every cell in Liberty
+     - passes: 61,733 instances, 20 macros, every cell in Liberty
    * - constraints
      - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef`` and ``lle_corner`` set to ``SS``,
        no warning in the read, the six clocks defined; the first timing update's warnings are
        listed
-     - passes in both modes, no warning; worst setup and hold +10.9 and +28.1 ps (``func``),
-       +294.7 and +31.8 ps (``shift``), from the SDCs of commit 209b0f7
+     - passes in both modes, no warning; worst setup and hold +7.0 and +22.1 ps (``func``),
+       +186.6 and +33.9 ps (``shift``)
    * - port slacks
      - each SDC read on the routed database with the corner's SPEF and ``lle_corner`` set, in a
        session that refuses ``source``; every port's worst setup and hold slack equals the one
        with the block's own constraints, read as sign-off reads them, within 0.5 ps at SS, TT and
        FF, one corner a session
      - passes in both modes at every corner, 1,784 slacks in ``func`` and 1,220 in ``shift``, all
-       identical (commit 209b0f7 on this layout; the SDCs of 85c2cdd differed by up to 0.65 ps
-       at FF)
+       identical
    * - models
      - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
        clock tree paths, every data input's setup and hold and every data output's clock to
        output at 10 fF equal the routed block's with that corner's SPEF, 0.5 ps on inputs and
        clock trees, 2 ps on outputs
-     - passes at every corner: inputs and clock trees agree to 0.01 ps, outputs to 0.85 ps (SS),
-       0.82 ps (TT) and 0.87 ps (FF)
+     - passes at every corner: inputs and clock trees agree to 0.01 ps, outputs to 0.98 ps (SS),
+       0.84 ps (TT) and 0.88 ps (FF)
 
 We saw the abstract check fail on a copy of ``release_1_0``'s ``lle.lef`` with the pin
 ``rx_data0[0]`` deleted and ``cap_data[0]`` moved to the west edge: ``pins_present`` named the
@@ -708,5 +708,5 @@ Open
 
 - The models give no earliest clock-to-output. The routed block's earliest is listed beside the
   models' arcs (Interface budgets, above).
-- The models' area is the cells' area, 23,948 um2, not the outline's 46,471 um2.
+- The models' area is the cells' area, 24,074 um2, not the outline's 46,471 um2.
 - The macro timing in every view rests on typical-only macro views and is an estimate.

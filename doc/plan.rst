@@ -626,13 +626,14 @@ Clock trees
   instead loaded a branch net and made its registers 9 ps later.
 - The skew limit counts the macro pins, so a pin more than 20 ps ahead of the register mean on
   placement gets up to two buffers in front of its own. Routed, the ``core_clk`` macro pins stand
-  from 7 ps behind to 27 ps ahead of the mean at SS (runs ``release_1_2`` and
-  ``output_buffer_trial``).
+  3.5 to 29.6 ps ahead of the mean at SS, and from 6.4 ps behind to 23.9 ps ahead at FF (run
+  ``rtl_fix_pass``).
 - We first planned the ``core_clk`` macro pins about 40 ps ahead, to cover most of the macros'
   50 ps input hold. We do not aim for that lead. With the registers spread as routed, a macro pin
-  more than 44 to 53 ps ahead takes the skew past 80 ps, and the routed macro pins spread over 28
-  to 35 ps, so a mean lead of 40 ps gives 76 to 93 ps of skew at SS. The hold buffers of the
-  repair cover the macros' hold instead. The table gives the macro timing report's figures, with
+  more than 51.0 ps ahead at SS (52.8 ps at FF) takes the skew past 80 ps, and the routed macro
+  pins spread over 26.1 ps at SS. Centred on a 40 ps lead, the earliest pin would stand about
+  53 ps ahead and the skew would reach about 82 ps at SS. The hold buffers of the repair cover the
+  macros' hold instead. The table gives the macro timing report's figures, with
   the macros' 10% derate, on typical-only macro views, so each slack through a macro is an
   estimate.
 
@@ -640,36 +641,29 @@ Clock trees
    :header-rows: 1
 
    * - figure
-     - ``release_1_2``
-     - ``output_buffer_trial``
+     - ``rtl_fix_pass``
    * - macro pins ahead of the register mean, SS / FF
-     - -5.3 to 22.3 / -14.1 to 18.2 ps
-     - -7.2 to 27.3 / -10.5 to 19.7 ps
+     - 3.5 to 29.6 / -6.4 to 23.9 ps
    * - largest lead within 80 ps of skew, SS / FF
-     - 52.7 / 50.1 ps
-     - 44.4 / 45.3 ps
+     - 51.0 / 52.8 ps
    * - worst read path setup, SS
-     - +88.0 ps
-     - +127.3 ps
+     - +16.4 ps
    * - worst read path hold, FF
-     - +156.3 ps
-     - +155.3 ps
+     - +151.3 ps
    * - worst input path setup, SS
-     - +186.7 ps
-     - +182.2 ps
+     - +77.5 ps
    * - worst input path hold, FF
-     - +6.7 ps
-     - +11.5 ps
+     - +15.2 ps
    * - hold cells in the fan-in of the inputs, of which for macro pins alone
-     - 114 (11.3 um2), 71 (7.0 um2)
-     - 119 (12.0 um2), 74 (7.5 um2)
+     - 141 (14.0 um2), 88 (8.8 um2)
 
 - A lead would give the read paths and the input hold more margin, and take the same from the
   input setup and the read hold. Every one of these is met without it, and the block's worst
-  ``core_clk`` setup paths run between ``tx_gen`` registers through no macro. The 74 hold cells
-  that serve macro pins alone are 3% of the block's 2,383. The lane-side write clocks are not part
-  of this choice. Their macro pins stand 8 to 27 ps ahead of their lane's registers, and 199 to 211
-  hold cells (20 to 22 um2) serve their inputs alone, on paths with over 560 ps of setup slack.
+  ``core_clk`` setup paths run between ``tx_gen`` registers through no macro. The 88 hold cells
+  that serve these macro pins alone are 3.5% of the block's 2,484. The lane-side write clocks are
+  not part of this choice. Their macro pins stand 6.7 to 24.4 ps ahead of their lane's registers
+  at SS, and 226 hold cells (23.0 um2) serve their inputs alone, on paths with over 579 ps of
+  setup slack.
 - The tree builder left the leaf buffers of the capture slices beside their clock gate, up to
   32 um from their registers. A leaf buffer more than 10 um from the centre of its registers is
   moved there. After that, a leaf net whose registers span more than 60 um is cut in groups of
