@@ -217,7 +217,7 @@ The first synthesis of the full design at 128 replay slots gave 53,517 instances
 macros, with 3,193 buffers and ties among them, so about 50,300 logic cells, against the planned
 50,000 instances and 20 SRAMs. Of the accepted replay depths only 96 and 128 suit 8-bit sequence
 numbers (see Replay depth), and 96 would save only the bank muxes and two macros, so
-``REPLAY_FLITS`` stays 128. The scan flop swap (9,829 flops to SDFH) adds about 1,170 um2 of cell
+``REPLAY_FLITS`` stays 128. The scan flop swap (9,879 flops to SDFH in release 1.4) adds about 1,170 um2 of cell
 area, so the outline is sized on the swapped netlist. These figures come from the placement run of
 commit 1291417, recorded in ``runs/trial_placement``.
 
@@ -676,7 +676,7 @@ Clock trees
   delay buffers ahead of its root to meet its latest gated branch. The chain loses a buffer at a
   time while the register tree's mean stays within 12 ps of the gated registers' mean, since the
   later steps can delay a gate but not the whole register tree. On the placement of release 1.3
-  two of four came out.
+  two of four came out, and on that of release 1.4 one.
 - The tree builder balances each gated branch with delay buffers in steps of one buffer, which
   left the registers of some capture slices up to 30 ps before or after the mean. A gate more than
   12 ps early gets up to three buffers in front of its clock pin, at the gate, each kept only
@@ -706,10 +706,10 @@ from the start, with the outputs tied low until insertion. Scan shift is timed a
 ``shift`` mode, and a shift simulation of the project's own passes a pattern through every chain.
 
 - Synthesis maps every flop to ``DFFHQNx*``, and ``flow/scan.tcl`` swaps each for the ``SDFHx*``
-  of its drive and flavour on the synthesis database (9,829 flops).
+  of its drive and flavour on the synthesis database (9,879 flops in release 1.4).
 - ``flow/scan_chains.tcl`` stitches the chains after global placement. It finds each flop's domain
-  by tracing its clock back through the clock gates and cuts ``core_clk`` into 11 chains of 801 or
-  802 flops. The lane chains have 177 flops and the ring chain 306. A port buffer stands at each
+  by tracing its clock back through the clock gates and cuts ``core_clk`` into 11 chains of 805 or
+  806 flops. The lane chains have 177 flops and the ring chain 306. A port buffer stands at each
   scan pin.
 - A chain visits the flops of one clock gate together, and the ungated flops in tiles of at most
   64. The groups west of the chain's middle run up from ``scan_in`` and the others back down to
