@@ -178,3 +178,12 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,513 (54.4%)
+   * - ``release_1_4``
+     - a3eb45f (clean checkout of 14250c4)
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +7.0 (core_clk, func, SS)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,513 (54.4%)

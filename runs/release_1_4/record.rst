@@ -17,7 +17,14 @@ Two runs made this release, both ``make signoff`` from synthesis to sign-off on 
   committed its views and renewed the figures of ``size``, ``routing`` and ``exceptions`` in
   ``runs/signoff.csv``.
 - ``release_1_4``: a clean clone of 14250c4 beside the project's checkout, so that ``lock`` ran.
-  It had not ended when this record was written.
+  It took 2 hours 20 minutes. Every part passed, ``make signoff`` exited 0, and the sign-off command
+  ended as below. Every sign-off figure equals ``rtl_fix_pass``'s, which the layout of
+  14250c4 and a3eb45f share, and its placement and tree databases have the same md5.
+  ``signoff_checks.txt`` has the verdict of each check.
+
+::
+
+   SIGNOFF PASS lle: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. image:: layout.png
    :width: 300
