@@ -17,6 +17,8 @@ and every figure below is from that run unless it names another. In that run ``m
 ``make scan-shift``, ``make views`` and ``make macro-timing`` passed. Its sign-off command failed
 only ``rebuilt``, against the views of release 1.3 then committed, and ``record``, since the
 excepted endpoints had moved from 776 to 794.
+The release run then gave ``SIGNOFF PASS lle: 30 passed`` with every part passing, and its
+sign-off figures equal those of ``rtl_fix_pass``.
 
 Every clock tree meets its skew and insertion limits at both corners, and the registers behind
 every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface
