@@ -15,6 +15,11 @@ module lle_deskew (
   input  logic [3:0]   lane_in_reset,
   output logic [3:0]   read_take,
 
+  // PAIRING CHECK
+  input  logic         pairing_pass,
+  input  logic         pairing_fail,
+  output logic         pairing_check,
+
   // TO RX_FLIT
   output logic         deskew_word_valid,
   output logic [255:0] deskew_word,
@@ -32,6 +37,8 @@ module lle_deskew (
   localparam logic [4:0] HOLD_LIMIT = 5'd24;
   localparam logic [6:0] HOLD_MARGIN = 7'd6;
   localparam logic [2:0] FAILED_HOLD_LAST = 3'd7;
+  localparam logic [4:0] LEAD_SURE = 5'd12;
+  localparam logic [5:0] LATE_GRACE = 6'd3;
 
   logic       all_valid;
   logic [3:0] align_seen;
@@ -60,6 +67,18 @@ module lle_deskew (
   logic [3:0] out_of_step;
   logic [3:0] step_fault;
   logic       in_step;
+  logic [3:0] step_enable [4];
+  logic       early_missing;
+  logic [3:0] late_alone;
+  logic       narrow;
+  logic       pairing_known;
+  logic       pairing_fault;
+  logic       trial_abandon;
+  logic       slip;
+  logic       split_seen;
+  logic       split_pending;
+  logic [3:0] late;
+  logic [3:0] late_guess;
   logic [3:0] expired;
   logic       any_expired;
   logic       spread_known;
@@ -90,7 +109,7 @@ module lle_deskew (
   // A gap flag means a word before it was dropped, so the lockstep order is already lost.
   assign overflow_flush = any_overflow || (all_valid && any_gap);
   assign misalign       = all_valid && any_align && !all_align;
-  assign flush          = any_lane_in_reset || overflow_flush || misalign;
+  assign flush          = any_lane_in_reset || overflow_flush || misalign || pairing_fault;
   assign take_all       = all_valid && !flush;
   assign word_out       = deskew_aligned && take_all && !all_align;
   assign resync         = deskew_aligned && take_all && all_align;
@@ -125,9 +144,9 @@ module lle_deskew (
   end
 
   // HOLD RULE
-  // Until the lanes have been matched once, a lane holds its alignment word for up to 24
-  // cycles. A match records each lane's lead, how much earlier than the latest lane its word
-  // arrived, and the skew of a running link does not change. From then on a held word must be
+  // Until the leads are known, a lane holds its alignment word for up to 24 cycles. A match
+  // records each lane's lead, how much earlier than the latest lane its word arrived, and the
+  // skew of a running link does not change. Once the leads are known a held word must be
   // in step with every other lane: the word at that lane's head, held or not, may not be younger
   // than the lead difference allows, by more than a margin of 6 cycles. A word that is out of
   // step has no partner on that lane, because the lane's copy of it went by or the lane holds an
@@ -146,9 +165,27 @@ module lle_deskew (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        step_enable[lane][other] = (other != lane) && spread_known;
+      end
+    end
+  end
+
+  // After a failed pairing check the late lanes are known. Their copies arrive after those of
+  // the other lanes, so a late lane drops an alignment word that arrived 3 cycles ago or more
+  // while some lane that is not late holds none. It drops it early, since every cycle it holds
+  // adds to the wait of the other lanes for its next word.
+  assign early_missing = |(~late & ~holding);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_late
+    assign late_alone[lane] = slip && late[lane] && holding[lane] && early_missing && age[lane] >= LATE_GRACE;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
       out_of_step[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if (other != lane && 7'(age[lane]) + 7'(lead[other]) > 7'(head_age[other]) + 7'(lead[lane]) + HOLD_MARGIN) begin
+        if (step_enable[lane][other] && 7'(age[lane]) + 7'(lead[other]) > 7'(head_age[other]) + 7'(lead[lane]) + HOLD_MARGIN) begin
           out_of_step[lane] = 1'b1;
         end
       end
@@ -163,8 +200,8 @@ module lle_deskew (
       step_fault <= '0;
       in_step    <= 1'b0;
     end else begin
-      step_fault <= out_of_step & {4{spread_known}};
-      in_step    <= (&holding) && !(spread_known && (|out_of_step));
+      step_fault <= out_of_step | late_alone;
+      in_step    <= (&holding) && !(|out_of_step);
     end
   end
 
@@ -174,7 +211,7 @@ module lle_deskew (
     always_ff @(posedge clock) begin
       if (!reset_n || forget_spread) begin
         lead[lane] <= '0;
-      end else if (found) begin
+      end else if (found || split_seen) begin
         lead[lane] <= 5'(age[lane] - youngest_age);
       end
     end
@@ -196,30 +233,100 @@ module lle_deskew (
   assign found       = (&holding) && in_step && !any_expired && !any_overflow && !any_lane_in_reset;
 
   // FAILED HOLDS
-  // With the leads known, an expired lane drops its word alone, the others keep theirs and the
-  // search goes on. With the leads unknown, an expired hold starts again from the drain. Each
-  // cycle with an expiry counts one failed hold, and the eighth in a row forgets the leads and
-  // drains again. The leads are kept across the reset of a lane, and forgotten after a core
-  // reset and after all four lanes were in reset at once, which may change the skew.
-  assign failed_hold   = searching && any_expired;
-  assign drain_again   = failed_hold && (!spread_known || failed_holds == FAILED_HOLD_LAST);
+  // With the leads known, or the late lanes known after a failed pairing check, an expired lane
+  // drops its word alone, the others keep theirs and the search goes on. Otherwise an expired
+  // hold starts again from the drain. Each cycle with an expiry counts one failed hold, and the
+  // eighth in a row forgets the leads and drains again. While a lane is in reset its head is
+  // empty and the other lanes drop every alignment word, so those cycles are not counted. The
+  // leads are kept across the reset of a lane, and forgotten after a core reset and after all
+  // four lanes were in reset at once, which may change the skew.
+  assign failed_hold   = searching && any_expired && !any_lane_in_reset;
+  assign drain_again   = failed_hold && (!(spread_known || slip) || failed_holds == FAILED_HOLD_LAST);
   assign forget_spread = (&lane_in_reset) || (failed_hold && failed_holds == FAILED_HOLD_LAST);
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      spread_known <= 1'b0;
-    end else if (forget_spread) begin
-      spread_known <= 1'b0;
-    end else if (found) begin
-      spread_known <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clock) begin
     if (!reset_n || found || forget_spread) begin
       failed_holds <= '0;
     end else if (failed_hold) begin
       failed_holds <= failed_holds + 3'd1;
+    end
+  end
+
+  // PAIRING CHECK
+  // Without leads, a late lane whose partner copies went by in the drain pairs with the early
+  // lanes' next alignment word, and timing cannot tell: at 16 ns of skew and 33 slots between
+  // alignment words the two pairings differ by 1 ns. A wrong pairing puts every late lane one
+  // interval behind, and its leads are then 17 ns or more. So a match without leads whose leads
+  // are all 12 cycles or less is taken at once, and any other is taken only once the first whole
+  // flit after it passes its check. If that flit fails, rx_flit marks it bad and the block
+  // realigns, with the lanes above the widest gap between the leads taken as late. If the flit
+  // after that match fails too, the block searches again without leads.
+  assign narrow        = (lead[0] <= LEAD_SURE) && (lead[1] <= LEAD_SURE)
+                      && (lead[2] <= LEAD_SURE) && (lead[3] <= LEAD_SURE);
+  assign pairing_known = pairing_check && (narrow || pairing_pass);
+  assign pairing_fault = pairing_check && pairing_fail && deskew_aligned;
+  assign trial_abandon = pairing_check && ((deskew_aligned && flush) || search_restart);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || forget_spread || pairing_known || trial_abandon) begin
+      pairing_check <= 1'b0;
+    end else if (found && !spread_known) begin
+      pairing_check <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || forget_spread) begin
+      spread_known <= 1'b0;
+    end else if (pairing_known) begin
+      spread_known <= 1'b1;
+    end
+  end
+
+  // A hold without leads that expires while all four lanes hold spans 24 cycles or more, more than
+  // any skew, so the lanes that hold the older word are late. Their leads are recorded as at a
+  // match, and the search after the drain knows the late lanes.
+  assign split_seen = failed_hold && !(spread_known || slip) && (&holding);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      split_pending <= 1'b0;
+    end else begin
+      split_pending <= split_seen;
+    end
+  end
+
+  // Late lanes from the leads of a failed match or a split
+  always_comb begin
+    logic [4:0] below;
+    logic [4:0] widest;
+    logic [4:0] cut;
+    widest = '0;
+    cut    = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      below = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (lead[other] < lead[lane] && lead[other] > below) begin
+          below = lead[other];
+        end
+      end
+      if (lead[lane] - below > widest) begin
+        widest = lead[lane] - below;
+        cut    = lead[lane];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      late_guess[lane] = lead[lane] >= cut;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || forget_spread || pairing_known) begin
+      slip <= 1'b0;
+      late <= '0;
+    end else if (pairing_fault || split_pending) begin
+      slip <= !slip;
+      late <= late_guess;
     end
   end
 

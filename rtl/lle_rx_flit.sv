@@ -12,6 +12,7 @@ module lle_rx_flit
   input  logic         deskew_flush,
   input  logic         deskew_resync,
   input  logic         deskew_aligned,
+  input  logic         pairing_check,
 
   // dynamic DLP fields taken by a leaving flit
   input  logic         dlp_commit,
@@ -47,7 +48,11 @@ module lle_rx_flit
   output logic         rx_fec_error_event,
   output logic         rx_sequence_error_event,
   output logic         rx_duplicate_event,
-  output logic         rx_bad_event
+  output logic         rx_bad_event,
+
+  // PAIRING CHECK
+  output logic         pairing_pass,
+  output logic         pairing_fail
 );
 
   // CYCLE 0: WORD COUNT AND CODES
@@ -169,6 +174,7 @@ module lle_rx_flit
   logic       duplicate;
   logic       sequence_error;
   logic       failed;
+  logic       misaligned;
   logic       schedule_nak;
   logic [7:0] status;
 
@@ -182,15 +188,18 @@ module lle_rx_flit
   assign duplicate = good && !idle && (behind != 8'd0) && (behind <= 8'd128);
   assign sequence_error = good && !idle && (behind > 8'd128);
   assign failed = (check_last && !good) || check_terminate;
+  assign misaligned = check_last && pairing_check && !good;
   assign schedule_nak = failed || sequence_error;
 
+  // A flit that fails the deskew's pairing check is reported as misaligned, not as a CRC or
+  // FEC error, since its lanes come from different flits.
   always_comb begin
     status = '0;
-    status[0] = crc_error;
-    status[1] = fec_error;
+    status[0] = crc_error && !pairing_check;
+    status[1] = fec_error && !pairing_check;
     status[2] = sequence_error;
     status[3] = duplicate;
-    status[4] = (check_last && check_bad) || check_terminate;
+    status[4] = (check_last && check_bad) || check_terminate || misaligned;
     status[5] = good && idle;
     status[7] = in_order;
   end
@@ -264,14 +273,18 @@ module lle_rx_flit
       rx_sequence_error_event <= 1'b0;
       rx_duplicate_event <= 1'b0;
       rx_bad_event <= 1'b0;
+      pairing_pass <= 1'b0;
+      pairing_fail <= 1'b0;
     end else begin
       rx_flit_event <= check_last || check_terminate;
       rx_in_order_event <= in_order;
-      rx_crc_error_event <= crc_error;
-      rx_fec_error_event <= fec_error;
+      rx_crc_error_event <= status[0];
+      rx_fec_error_event <= status[1];
       rx_sequence_error_event <= sequence_error;
       rx_duplicate_event <= duplicate;
       rx_bad_event <= status[4];
+      pairing_pass <= good && pairing_check;
+      pairing_fail <= misaligned;
     end
   end
 

@@ -258,6 +258,9 @@ module lle_top #(
   logic         deskew_flush;
   logic         deskew_resync;
   logic         deskew_aligned;
+  logic         pairing_check;
+  logic         pairing_pass;
+  logic         pairing_fail;
   logic         realignment_event;
   logic         overflow_event;
   logic         parity_error_event;
@@ -275,6 +278,9 @@ module lle_top #(
     .backlog             (buffer_backlog),
     .lane_in_reset       (lane_in_reset),
     .read_take           (read_take),
+    .pairing_pass        (pairing_pass),
+    .pairing_fail        (pairing_fail),
+    .pairing_check       (pairing_check),
     .deskew_word_valid   (deskew_word_valid),
     .deskew_word         (deskew_word),
     .deskew_parity_error (deskew_parity_error),
@@ -324,6 +330,7 @@ module lle_top #(
     .deskew_flush            (deskew_flush),
     .deskew_resync           (deskew_resync),
     .deskew_aligned          (deskew_aligned),
+    .pairing_check           (pairing_check),
     .dlp_commit              (dlp_commit),
     .dlp_commit_nak          (dlp_commit_nak),
     .capture_word_valid      (capture_word_valid),
@@ -350,7 +357,9 @@ module lle_top #(
     .rx_fec_error_event      (rx_fec_error_event),
     .rx_sequence_error_event (rx_sequence_error_event),
     .rx_duplicate_event      (rx_duplicate_event),
-    .rx_bad_event            (rx_bad_event)
+    .rx_bad_event            (rx_bad_event),
+    .pairing_pass            (pairing_pass),
+    .pairing_fail            (pairing_fail)
   );
 
   // CAPTURE LINK
