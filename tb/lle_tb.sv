@@ -354,6 +354,12 @@ module lle_tb;
   int sb_captured = 0;
   string sb_context = "";
 
+  // While the device sends only good flits, a CRC or FEC error on cap_data is a failure. With
+  // sb_bad_free, the window takes any number of cut or bad flits and leaves their words unchecked.
+  bit sb_good_only = 1'b0;
+  bit sb_bad_free = 1'b0;
+  logic [7:0] sb_recent [$];
+
   // TEMPLATE AND CREDIT MODEL
   logic [127:0] template_table [256];
   int template_first = 0;
@@ -1124,6 +1130,12 @@ module lle_tb;
       fail_later($sformatf("flit cut short after %0d words with cap_status %h", count - 1, status));
     if (count < 2)
       fail_later("a flit cut short with no word received");
+    if (sb_window && sb_bad_free) begin
+      m_rx_flits++;
+      m_bad++;
+      model_nak(now_ps() - 10000);
+      return;
+    end
     if (!sb_window || sb_bad_left <= 0)
       fail($sformatf("flit cut short after %0d words (cap_status %h) with no flush cause", count - 1, status));
     sb_bad_left--;
@@ -1252,6 +1264,19 @@ module lle_tb;
     logic [7:0] mask;
     bit dropped;
     sb_captured++;
+    if (sb_good_only) begin
+      sb_recent.push_back(status);
+      if (sb_recent.size() > 12)
+        void'(sb_recent.pop_front());
+      if (status[1:0] != 2'b00) begin
+        string trail;
+        trail = "";
+        foreach (sb_recent[i])
+          trail = {trail, $sformatf(" %h", sb_recent[i])};
+        fail($sformatf("flit of %0d words on cap_data with cap_status %h, a CRC or FEC error, while the device sends only good flits%s; cap_status of the last flits:%s",
+                       count, status, sb_context, trail));
+      end
+    end
     if (mf_armed && sb_next == mf_from_flit) begin
       mf_armed = 1'b0;
       mf_active = 1'b1;
@@ -1266,7 +1291,7 @@ module lle_tb;
       return;
     end
     if (status[4]) begin
-      if (!sb_window || sb_bad_left <= 0)
+      if (!sb_window || (sb_bad_left <= 0 && !sb_bad_free))
         fail($sformatf("captured flit marked bad (status %h) with no flush cause", status));
       sb_bad_left--;
       m_rx_flits++;
@@ -4580,6 +4605,181 @@ module lle_tb;
     test_mode = 1'b0;
   endtask
 
+  // TEST: RESETS IN MID-TRAFFIC AT 16 NS OF SKEW
+  // Lane 2 is 16 ns late, and the device never stops, with one alignment word after every fourth flit,
+  // 33 slots apart. A search that pairs lane 2's alignment word with the early lanes' next one locks one
+  // interval apart, and every flit after it fails its CRC and FEC. The transmitter stays idle and the
+  // device sends only good flits. Flits up to the first good flit of the new alignment may be cut short
+  // or marked bad, and their words are not checked. Flits complete before the reset may still come out.
+  // Core and all-lane resets fall at phases swept over the interval. A long lane reset rises at a swept
+  // phase instead, since eight failed holds in a row forget the leads long before it ends.
+  localparam int SEARCH_RECOVERY_LIMIT_CYCLES = 700;  // core reset or all four lanes, to the first good flit
+  localparam int SWEEP_RESETS = 48;
+  localparam int RESET_CORE = 0;
+  localparam int RESET_ALL_LANES = 1;
+  localparam int RESET_LANE_LONG = 2;
+  localparam int LONG_RESET_LANES [4] = '{2, 0, 3, 1};
+  localparam int LONG_RESET_CYCLES [12] = '{300, 340, 370, 420, 500, 620, 780, 1000, 1300, 1700, 2300, 2960};
+
+  // the next time at this phase after an alignment word on lane 0
+  function automatic longint align_phase_time(input longint phase);
+    longint slot;
+    slot = align_slot_last;
+    while (lane_edge_time(0, slot) + phase < now_ps() + 2000)
+      slot += 33;
+    return lane_edge_time(0, slot) + phase;
+  endfunction
+
+  // core reset following core_reset_alone, but the device goes on and the ring stays idle
+  task automatic core_reset_in_traffic(input int length);
+    blackout_from.push_back(now_ps() - 100000);
+    core_rst_n = 1'b0;
+    control_value = '0;
+    model_reset(now_ps());
+    bench_counts_reset();
+    wait_core(length);
+    #0.37;
+    core_rst_n = 1'b1;
+    blackout_to.push_back(now_ps() + 100000);
+  endtask
+
+  task automatic all_lanes_reset_minimum();
+    rx_rst_n = 4'b0000;
+    fork
+      wait_lane_edges(0, 16);
+      wait_lane_edges(1, 16);
+      wait_lane_edges(2, 16);
+      wait_lane_edges(3, 16);
+      wait_core(16);
+    join
+    #0.1;
+    rx_rst_n = 4'b1111;
+  endtask
+
+  task automatic lane_reset_long(input int lane, input int length, input longint rise_phase, output int cycles);
+    longint fall_cycle;
+    fall_cycle = cycle;
+    rx_rst_n[lane] = 1'b0;
+    wait_core(length);
+    wait_until_ps(align_phase_time(rise_phase));
+    rx_rst_n[lane] = 1'b1;
+    cycles = int'(cycle - fall_cycle);
+  endtask
+
+  task automatic search_sweep(input int kind, input int resets);
+    longint phase;
+    longint rise_cycle;
+    longint deadline;
+    longint recovery;
+    longint worst;
+    int limit;
+    int over;
+    int lane;
+    int length;
+    int held;
+    int first;
+    string what;
+    lane_skew = '{0, 0, 16000, 0};
+    realign_lanes(lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]);
+    dev_align_every = 4;
+    dev_align_burst = 1;
+    sb_good_only = 1'b1;
+    wait_captured(8, 2000.0, "traffic with lane 2 16 ns late");
+    limit = (kind == RESET_LANE_LONG) ? RECOVERY_LIMIT_CYCLES : SEARCH_RECOVERY_LIMIT_CYCLES;
+    worst = 0;
+    over = 0;
+    for (int i = 0; i < resets; i++) begin
+      phase = (i * 33 * 1000) / resets;
+      lane = -1;
+      case (kind)
+        RESET_CORE: length = 32 + i % 4;
+        RESET_ALL_LANES: length = 16;
+        default: begin
+          lane = LONG_RESET_LANES[(i + i / 12) % 4];
+          length = LONG_RESET_CYCLES[i % 12];
+        end
+      endcase
+      if (kind != RESET_LANE_LONG)
+        wait_until_ps(align_phase_time(phase));
+
+      // reset
+      sb_open(1'b0, 0);
+      sb_bad_free = 1'b1;
+      sb_arm_slot = slot_made;
+      sb_recent.delete();
+      first = cap_flit_cycle.size();
+      case (kind)
+        RESET_CORE: begin
+          what = $sformatf("core reset %0d of %0d, %0d cycles, falling %0d ps after an alignment word on lane 0",
+                           i + 1, resets, length, phase);
+          core_reset_in_traffic(length);
+        end
+        RESET_ALL_LANES: begin
+          what = $sformatf("reset %0d of %0d of all lanes, falling %0d ps after an alignment word on lane 0", i + 1, resets, phase);
+          all_lanes_reset_minimum();
+        end
+        default: begin
+          lane_reset_long(lane, length, phase, held);
+          what = $sformatf("reset %0d of %0d of lane %0d, %0d cycles, rising %0d ps after an alignment word on lane 0",
+                           i + 1, resets, lane, held, phase);
+        end
+      endcase
+      rise_cycle = cycle;
+      sb_context = $sformatf(", after %s", what);
+
+      // first good flit
+      deadline = now_ps() + 5000000;
+      while (sb_window) begin
+        @(posedge core_clk);
+        if (now_ps() > deadline)
+          fail($sformatf("no good flit captured within 5000 ns%s", sb_context));
+      end
+      sb_bad_free = 1'b0;
+      sb_arm_slot = -1;
+      recovery = -1;
+      for (int k = first; k < cap_flit_cycle.size() && recovery < 0; k++)
+        if (cap_flit_device[k] >= sb_release)
+          recovery = cap_flit_first_cycle[k] - rise_cycle;
+      if (recovery > worst)
+        worst = recovery;
+      if (recovery > limit) begin
+        over++;
+        note($sformatf("recovery of %0d core cycles%s", recovery, sb_context));
+      end
+      wait_captured(8, 2000.0, $sformatf("flits%s", sb_context));
+    end
+    note($sformatf("%0d resets with lane 2 16 ns late: worst recovery %0d core cycles, limit %0d", resets, worst, limit));
+    sb_good_only = 1'b0;
+    sb_context = "";
+    dev_align_every = 0;
+    if (over > 0)
+      fail($sformatf("%0d of %0d resets took over %0d core cycles to the first good flit, the worst %0d", over, resets, limit, worst));
+  endtask
+
+  task automatic test_core_reset_sweep();
+    case_start();
+    dev_auto = 1'b1;
+    search_sweep(RESET_CORE, SWEEP_RESETS);
+    quiesce();
+    check_receive_counters(0, 2, 0);
+  endtask
+
+  task automatic test_all_lanes_reset_sweep();
+    case_start();
+    dev_auto = 1'b1;
+    search_sweep(RESET_ALL_LANES, SWEEP_RESETS);
+    quiesce();
+    check_receive_counters(SWEEP_RESETS, 3 * SWEEP_RESETS, 0);
+  endtask
+
+  task automatic test_long_lane_reset_sweep();
+    case_start();
+    dev_auto = 1'b1;
+    search_sweep(RESET_LANE_LONG, SWEEP_RESETS);
+    quiesce();
+    check_receive_counters(SWEEP_RESETS, 3 * SWEEP_RESETS, 0);
+  endtask
+
   // TEST: RING ACCESS
   task automatic ring_status(input int command, input logic [15:0] address, input logic [31:0] data,
                              input int status_expected, input logic [31:0] data_expected, input string what);
@@ -5025,6 +5225,33 @@ module lle_tb;
 
   initial forever begin
     wait (test_start);
+    if (test_name == "core_reset_sweep") begin
+      test_core_reset_sweep();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "all_lanes_reset_sweep") begin
+      test_all_lanes_reset_sweep();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "long_lane_reset_sweep") begin
+      test_long_lane_reset_sweep();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
     if (test_name == "replay_timer_repeat") begin
       test_replay_timer_repeat();
       test_done = 1'b1;
@@ -5049,7 +5276,8 @@ module lle_tb;
         "capture_stall", "faults", "ring_access", "errors":
           if (i > 0)
             fail($sformatf("test %s can only start a run", test_list[i]));
-        "align_pause", "hold_timeout", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered": ;
+        "align_pause", "hold_timeout", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered",
+        "core_reset_sweep", "all_lanes_reset_sweep", "long_lane_reset_sweep": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
@@ -5057,6 +5285,8 @@ module lle_tb;
   function automatic real watchdog_of(input string name);
     case (name)
       "lane_reset_skew": return 200.0;
+      "core_reset_sweep", "all_lanes_reset_sweep": return 100.0;
+      "long_lane_reset_sweep": return 150.0;
       default: return 60.0;
     endcase
   endfunction
