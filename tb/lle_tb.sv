@@ -390,7 +390,7 @@ module lle_tb;
   int tlp_vc [$];
 
   // DEVICE TRANSMITTER
-  // The three sweeps of lane_reset_skew, after reset_alone, send about 9,500 device flits.
+  // The run of reset_alone, lane_reset_skew and core_reset_sweep sends about 11,500 device flits.
   localparam int DEV_MAX = 16384;
   localparam int REQ_NEW = 0;
   localparam int REQ_IDLE = 1;
