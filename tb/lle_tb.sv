@@ -4612,8 +4612,8 @@ module lle_tb;
   // device sends only good flits. Flits up to the first good flit of the new alignment may be cut short
   // or marked bad, and their words are not checked. Flits complete before the reset may still come out.
   // Core and all-lane resets fall at phases swept over the interval. A long lane reset rises at a swept
-  // phase instead, since eight failed holds in a row forget the leads long before it ends.
-  localparam int SEARCH_RECOVERY_LIMIT_CYCLES = 700;  // core reset or all four lanes, to the first good flit
+  // phase instead, since the search that matters starts at the rise.
+  localparam int SEARCH_RECOVERY_LIMIT_CYCLES = 500;  // core reset or all four lanes, to the first good flit
   localparam int SWEEP_RESETS = 48;
   localparam int RESET_CORE = 0;
   localparam int RESET_ALL_LANES = 1;
