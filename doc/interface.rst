@@ -290,34 +290,64 @@ alignment words, and the lanes start in lockstep on the last word of the run. Th
 first word after the run counts only cycles in which some lane shows a word, so the device may pause
 for any time after the run.
 
-How long a lane holds depends on whether the lanes have been matched before:
+How long a lane holds depends on whether the lane leads are known:
 
-- Until the first match, a lane holds its alignment word for at most 24 core cycles, and a hold
-  that times out starts the search again from the first step.
+- Until the leads are known, a lane holds its alignment word for at most 24 core cycles, and a
+  hold that times out starts the search again from the first step.
 - A match records each lane's lead, how many core cycles before the latest lane its alignment word
-  arrived. From then on a held word must stay in step with every other lane: no other lane's head
-  word, held or not, may be younger than the leads allow by more than 6 cycles. A lane whose word
-  falls out of step has no partner for it and drops its run of alignment words, and the search goes
-  on without the first step. A late lane that holds an alignment word whose early copies were
-  discarded in the first step thus drops it at once, and the lanes pair on the next one. No hold
-  lasts more than 24 cycles.
+  arrived. Once the leads are known a held word must stay in step with every other lane: no other
+  lane's head word, held or not, may be younger than the leads allow by more than 6 cycles. A
+  lane whose word falls out of step has no partner for it and drops its run of alignment words,
+  and the search goes on without the first step. A late lane that holds an alignment word whose
+  early copies were discarded in the first step thus drops it at once, and the lanes pair on the
+  next one. No hold lasts more than 24 cycles.
 - The leads are kept across the reset of one, two or three lanes, since the skew of a running link
   does not change. They are forgotten after a core reset, after all four lanes were in reset at
-  once, and after eight failed holds in a row, where each cycle in which some lane drops its word
-  counts as one. The eighth failed hold also starts the search again from the first step.
-
-With an alignment word every four flits, recovery after a lane reset at 16 ns of skew takes up to
-about 350 core cycles from the rise of ``rx_rst_nN`` to word 0 of the first flit on ``cap_data``.
-Most of it is the first step.
+  once, and after eight failed holds in a row. Each cycle in which some lane drops its word counts
+  as one failed hold, except while a lane is in reset. The eighth failed hold also starts the
+  search again from the first step.
 
 The device keeps at least four flits between two alignment words, so that two alignment words are
-never closer than twice the largest skew. With the leads recorded, the lanes therefore cannot lock
-one alignment interval apart. Before the first match they are not known, and timing alone cannot
-tell a lane 16 ns late from a lane 17 ns early. The first match is exact when the search is under
-way before the device's first alignment word after its reset, as after a core reset at power-up. A
-search without leads that begins in the middle of the device's traffic, at more than about 10 ns of
-skew, can pair alignment words one interval apart, and every flit then fails its check. A reset of
-all four lanes while the device is quiet aligns them again on its next alignment word.
+never closer than twice the largest skew, and with the leads known the lanes cannot lock one
+alignment interval apart. Without them, a search that begins in the middle of the device's traffic
+can find a late lane's copy of an alignment word whose early copies went by, and the early lanes'
+next alignment word then arrives as close in time as the right partner (17 ns against 16 ns at the
+largest skew). A pairing one interval apart has a lead of 17 ns or more, and every flit it reads
+fails its check. So a match made without known leads is checked:
+
+- When every lead of the match is 12 core cycles or less, the leads are known at once.
+- Otherwise the first whole flit after the match checks the pairing. If it passes its CRC and FEC
+  checks, the leads are known.
+- If it fails, it goes to capture marked bad (status bit 4, with bits 0 and 1 clear) and is counted
+  in ``RX_BAD``, not as a CRC or FEC error. The block flushes, which ``REALIGNMENTS`` counts, and
+  searches again from the first step. The lanes whose leads lie above the widest gap between the
+  recorded leads are taken as late.
+- A hold that times out without known leads while all four lanes hold an alignment word spans more
+  than any skew, so the lanes that hold the older words are taken as late in the same way.
+- With the late lanes known, a late lane drops an alignment word that arrived 3 or more cycles ago
+  while some lane that is not late holds none, and the lanes pair on the next word. The match that
+  follows is checked as above. If its first flit fails as well, the late lanes are forgotten and
+  the search goes on as after a core reset.
+
+A device flit that fails its check as the first flit after such a match is taken for a wrong
+pairing as well. The block then realigns, and if the lanes it takes as late are not, their holds
+fail until the eighth failed hold forgets them.
+
+Recovery runs from the rise of the reset input to word 0 of the first good flit on ``cap_data``.
+With an alignment word every four flits and 16 ns of skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - recovery
+   * - ``rx_rst_nN`` of one to three lanes, leads known
+     - up to about 350 core cycles
+   * - ``core_rst_n``, or ``rx_rst_nN`` of all four lanes together
+     - up to about 500 core cycles
+
+Most of either is the first step. After a failed pairing check the late lanes hold about 17 words,
+which they discard at the 6% by which the reads outrun the writes.
 
 An elastic buffer cannot underflow, since the read side reads only when every lane holds a word. A
 lane that stops delivering shows as an overflow of the other lanes. A byte parity error read from a
@@ -375,7 +405,7 @@ other words).
    * - 3
      - duplicate
    * - 4
-     - bad (flush, misalignment or parity)
+     - bad (flush, misalignment, failed pairing check or parity)
    * - 5
      - idle flit
    * - 6
@@ -790,7 +820,7 @@ idle flit is zero.
      - duplicates
    * - ``0x36``
      - ``RX_BAD``
-     - flits marked bad by a flush, a misalignment or a parity error
+     - flits marked bad by a flush, a misalignment, a failed pairing check or a parity error
    * - ``0x37``
      - ``CAP_DROPS``
      - flits dropped at the capture FIFO

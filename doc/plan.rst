@@ -277,8 +277,23 @@ late lane whose partner copies went by in the drain drops its word at once, and 
 X+1. The skew of a running link does not change, so the leads are kept across lane resets, and the
 search after a lane reset drains the buffers once. A lane that drops a word has read nothing while
 it held, so it reaches its next alignment word late. Its age is therefore taken from its backlog,
-the words behind its head, and not from the cycle the word reached the head. The interface
-specification, Realignment, gives the rule as built.
+the words behind its head, and not from the cycle the word reached the head.
+
+The leads are unknown after a core reset and after a reset of all four lanes, and a search then
+often begins in the middle of the device's traffic. Timing cannot separate the two pairings at
+the largest skew, but the flits can: lanes locked one interval apart fail every flit check. A
+wrong pairing also leaves a mark in its leads, 17 ns or more between the lanes that held the
+older word and the rest, where a right one has at most 16 ns. So a match without leads is kept at
+once only when all its leads are 12 cycles or less, and otherwise only when its first whole flit
+passes. A failed flit names the late lanes, those above the widest gap between the leads. In the
+next search a late lane gives up a word that no other lane holds within 3 cycles, since its
+partners arrive before it. It gives up early because each cycle a late lane holds adds a word to
+its backlog and a cycle to the other lanes' wait for its next word, and with 17 cycles of skew
+their 24-cycle limit leaves 7.
+
+A lane held in reset shows no word, so the other lanes drop each alignment word they hold. Those
+drops do not count as failed holds, and the leads survive a lane reset of any length. The
+interface specification, Realignment, gives the rule as built.
 
 Replay depth
 ~~~~~~~~~~~~
