@@ -4613,6 +4613,15 @@ module lle_tb;
   // or marked bad, and their words are not checked. Flits complete before the reset may still come out.
   // Core and all-lane resets fall at phases swept over the interval. A long lane reset rises at a swept
   // phase instead, since the search that matters starts at the rise.
+  // A fourth case has two late lanes, lane 1 at 16 ns and lane 2 at 13.5 ns. A hold that times out while
+  // all four lanes hold, or a failed pairing check, takes both as late. In the search that follows, lane 2's
+  // alignment word can wait 3 cycles or more for lane 1's, and lane 2 must keep it, since the early lanes
+  // already hold theirs.
+  // With lane 2 at 10 or 13 ns instead, one or two of the 48 resets take about 790 core cycles on the
+  // present RTL, over the limit, so the recovery stated for 16 ns of skew is not met there. Lane 2's copy
+  // of an alignment word goes in the drain while lane 1 holds its own, and lane 1's hold times out before
+  // the early lanes' next word arrives. The search then starts again from the drain, with some 24 words
+  // on lane 1 to discard.
   localparam int SEARCH_RECOVERY_LIMIT_CYCLES = 500;  // core reset or all four lanes, to the first good flit
   localparam int SWEEP_RESETS = 48;
   localparam int RESET_CORE = 0;
@@ -4620,6 +4629,8 @@ module lle_tb;
   localparam int RESET_LANE_LONG = 2;
   localparam int LONG_RESET_LANES [4] = '{2, 0, 3, 1};
   localparam int LONG_RESET_CYCLES [12] = '{300, 340, 370, 420, 500, 620, 780, 1000, 1300, 1700, 2300, 2960};
+  localparam longint LANE_2_LATE [4] = '{0, 0, 16000, 0};
+  localparam longint LANES_1_AND_2_LATE [4] = '{0, 16000, 13500, 0};
 
   // the next time at this phase after an alignment word on lane 0
   function automatic longint align_phase_time(input longint phase);
@@ -4666,7 +4677,7 @@ module lle_tb;
     cycles = int'(cycle - fall_cycle);
   endtask
 
-  task automatic search_sweep(input int kind, input int resets);
+  task automatic search_sweep(input int kind, input int resets, input longint skew [4]);
     longint phase;
     longint rise_cycle;
     longint deadline;
@@ -4679,12 +4690,13 @@ module lle_tb;
     int held;
     int first;
     string what;
-    lane_skew = '{0, 0, 16000, 0};
-    realign_lanes(lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]);
+    string skews;
+    skews = $sformatf("lane skews of %0d, %0d, %0d and %0d ps", skew[0], skew[1], skew[2], skew[3]);
+    realign_lanes(skew[0], skew[1], skew[2], skew[3]);
     dev_align_every = 4;
     dev_align_burst = 1;
     sb_good_only = 1'b1;
-    wait_captured(8, 2000.0, "traffic with lane 2 16 ns late");
+    wait_captured(8, 2000.0, $sformatf("traffic at %s", skews));
     limit = (kind == RESET_LANE_LONG) ? RECOVERY_LIMIT_CYCLES : SEARCH_RECOVERY_LIMIT_CYCLES;
     worst = 0;
     over = 0;
@@ -4748,7 +4760,7 @@ module lle_tb;
       end
       wait_captured(8, 2000.0, $sformatf("flits%s", sb_context));
     end
-    note($sformatf("%0d resets with lane 2 16 ns late: worst recovery %0d core cycles, limit %0d", resets, worst, limit));
+    note($sformatf("%0d resets at %s: worst recovery %0d core cycles, limit %0d", resets, skews, worst, limit));
     sb_good_only = 1'b0;
     sb_context = "";
     dev_align_every = 0;
@@ -4759,7 +4771,7 @@ module lle_tb;
   task automatic test_core_reset_sweep();
     case_start();
     dev_auto = 1'b1;
-    search_sweep(RESET_CORE, SWEEP_RESETS);
+    search_sweep(RESET_CORE, SWEEP_RESETS, LANE_2_LATE);
     quiesce();
     check_receive_counters(0, 2, 0);
   endtask
@@ -4767,7 +4779,15 @@ module lle_tb;
   task automatic test_all_lanes_reset_sweep();
     case_start();
     dev_auto = 1'b1;
-    search_sweep(RESET_ALL_LANES, SWEEP_RESETS);
+    search_sweep(RESET_ALL_LANES, SWEEP_RESETS, LANE_2_LATE);
+    quiesce();
+    check_receive_counters(SWEEP_RESETS, 3 * SWEEP_RESETS, 0);
+  endtask
+
+  task automatic test_two_late_lanes_sweep();
+    case_start();
+    dev_auto = 1'b1;
+    search_sweep(RESET_ALL_LANES, SWEEP_RESETS, LANES_1_AND_2_LATE);
     quiesce();
     check_receive_counters(SWEEP_RESETS, 3 * SWEEP_RESETS, 0);
   endtask
@@ -4775,7 +4795,7 @@ module lle_tb;
   task automatic test_long_lane_reset_sweep();
     case_start();
     dev_auto = 1'b1;
-    search_sweep(RESET_LANE_LONG, SWEEP_RESETS);
+    search_sweep(RESET_LANE_LONG, SWEEP_RESETS, LANE_2_LATE);
     quiesce();
     check_receive_counters(SWEEP_RESETS, 3 * SWEEP_RESETS, 0);
   endtask
@@ -5243,6 +5263,15 @@ module lle_tb;
 
   initial forever begin
     wait (test_start);
+    if (test_name == "two_late_lanes_sweep") begin
+      test_two_late_lanes_sweep();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
     if (test_name == "long_lane_reset_sweep") begin
       test_long_lane_reset_sweep();
       test_done = 1'b1;
@@ -5277,7 +5306,7 @@ module lle_tb;
           if (i > 0)
             fail($sformatf("test %s can only start a run", test_list[i]));
         "align_pause", "hold_timeout", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered",
-        "core_reset_sweep", "all_lanes_reset_sweep", "long_lane_reset_sweep": ;
+        "core_reset_sweep", "all_lanes_reset_sweep", "two_late_lanes_sweep", "long_lane_reset_sweep": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
@@ -5285,7 +5314,7 @@ module lle_tb;
   function automatic real watchdog_of(input string name);
     case (name)
       "lane_reset_skew": return 200.0;
-      "core_reset_sweep", "all_lanes_reset_sweep": return 100.0;
+      "core_reset_sweep", "all_lanes_reset_sweep", "two_late_lanes_sweep": return 100.0;
       "long_lane_reset_sweep": return 150.0;
       default: return 60.0;
     endcase
