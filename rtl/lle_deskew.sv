@@ -39,6 +39,8 @@ module lle_deskew (
   localparam logic [2:0] FAILED_HOLD_LAST = 3'd7;
   localparam logic [4:0] LEAD_SURE = 5'd12;
   localparam logic [5:0] LATE_GRACE = 6'd3;
+  localparam logic [5:0] LEAD_APART = 6'd1;
+  localparam logic [5:0] LEAD_SPAN = 6'd17;
 
   logic       all_valid;
   logic [3:0] align_seen;
@@ -68,7 +70,6 @@ module lle_deskew (
   logic [3:0] step_fault;
   logic       in_step;
   logic [3:0] step_enable [4];
-  logic       early_missing;
   logic [3:0] late_alone;
   logic       narrow;
   logic       pairing_known;
@@ -76,11 +77,17 @@ module lle_deskew (
   logic       trial_abandon;
   logic       slip;
   logic       split_seen;
-  logic       split_pending;
-  logic [3:0] late;
-  logic [3:0] late_guess;
+  logic       split_free;
+  logic [3:0] lead_held;
+  logic [2:0] split_pending;
+  logic       order_load;
+  logic [4:0] lead_top;
+  logic [3:0] order_guess [4];
+  logic [3:0] earlier [4];
   logic [3:0] expired;
   logic       any_expired;
+  logic [3:0] timed_out;
+  logic       any_timed_out;
   logic       spread_known;
   logic [2:0] failed_holds;
   logic       failed_hold;
@@ -171,14 +178,12 @@ module lle_deskew (
     end
   end
 
-  // After a failed pairing check the late lanes are known. Their copies arrive after those of
-  // the other lanes, so a late lane drops an alignment word that arrived 3 cycles ago or more
-  // while some lane that is not late holds none. It drops it early, since every cycle it holds
-  // adds to the wait of the other lanes for its next word.
-  assign early_missing = |(~late & ~holding);
-
+  // After a failed pairing check or a split the order of the lanes is known. A lane drops an
+  // alignment word that arrived 3 cycles ago or more while some lane whose copies arrive before
+  // its own holds none, since that lane's copy went by. It drops it early, since every cycle it
+  // holds adds to the wait of the other lanes for its next word.
   for (genvar lane = 0; lane < 4; lane++) begin : g_late
-    assign late_alone[lane] = slip && late[lane] && holding[lane] && early_missing && age[lane] >= LATE_GRACE;
+    assign late_alone[lane] = slip && holding[lane] && (|(earlier[lane] & ~holding)) && age[lane] >= LATE_GRACE;
   end
 
   always_comb begin
@@ -211,7 +216,7 @@ module lle_deskew (
     always_ff @(posedge clock) begin
       if (!reset_n || forget_spread) begin
         lead[lane] <= '0;
-      end else if (found || split_seen) begin
+      end else if (found || split_free) begin
         lead[lane] <= 5'(age[lane] - youngest_age);
       end
     end
@@ -228,20 +233,23 @@ module lle_deskew (
     end
   end
 
-  assign any_expired = |expired;
+  assign any_expired   = |expired;
+  assign timed_out     = holding & {age[3] >= 6'(HOLD_LIMIT), age[2] >= 6'(HOLD_LIMIT),
+                                    age[1] >= 6'(HOLD_LIMIT), age[0] >= 6'(HOLD_LIMIT)};
+  assign any_timed_out = |timed_out;
   assign discard     = head_valid & (~head_align | {4{!all_fresh}} | overflow | skipping | expired);
   assign found       = (&holding) && in_step && !any_expired && !any_overflow && !any_lane_in_reset;
 
   // FAILED HOLDS
-  // With the leads known, or the late lanes known after a failed pairing check, an expired lane
-  // drops its word alone, the others keep theirs and the search goes on. Otherwise an expired
-  // hold starts again from the drain. Each cycle with an expiry counts one failed hold, and the
-  // eighth in a row forgets the leads and drains again. While a lane is in reset its head is
-  // empty and the other lanes drop every alignment word, so those cycles are not counted. The
-  // leads are kept across the reset of a lane, and forgotten after a core reset and after all
-  // four lanes were in reset at once, which may change the skew.
+  // With the leads known, or the lane order known after a failed pairing check or a split, an
+  // expired lane drops its word alone, the others keep theirs and the search goes on. Otherwise
+  // an expired hold starts again from the drain. Each cycle with an expiry counts one failed
+  // hold, and the eighth in a row forgets the leads and drains again. While a lane is in reset
+  // its head is empty and the other lanes drop every alignment word, so those cycles are not
+  // counted. The leads are kept across the reset of a lane, and forgotten after a core reset and
+  // after all four lanes were in reset at once, which may change the skew.
   assign failed_hold   = searching && any_expired && !any_lane_in_reset;
-  assign drain_again   = failed_hold && (!(spread_known || slip) || failed_holds == FAILED_HOLD_LAST);
+  assign drain_again   = (failed_hold && (!(spread_known || slip) || failed_holds == FAILED_HOLD_LAST)) || split_seen;
   assign forget_spread = (&lane_in_reset) || (failed_hold && failed_holds == FAILED_HOLD_LAST);
 
   always_ff @(posedge clock) begin
@@ -259,8 +267,8 @@ module lle_deskew (
   // interval behind, and its leads are then 17 ns or more. So a match without leads whose leads
   // are all 12 cycles or less is taken at once, and any other is taken only once the first whole
   // flit after it passes its check. If that flit fails, rx_flit marks it bad and the block
-  // realigns, with the lanes above the widest gap between the leads taken as late. If the flit
-  // after that match fails too, the block searches again without leads.
+  // realigns, with the lane order taken from the leads (below). If the flit after that match
+  // fails too, the block searches again without leads.
   assign narrow        = (lead[0] <= LEAD_SURE) && (lead[1] <= LEAD_SURE)
                       && (lead[2] <= LEAD_SURE) && (lead[3] <= LEAD_SURE);
   assign pairing_known = pairing_check && (narrow || pairing_pass);
@@ -283,50 +291,86 @@ module lle_deskew (
     end
   end
 
-  // A hold without leads that expires while all four lanes hold spans 24 cycles or more, more than
-  // any skew, so the lanes that hold the older word are late. Their leads are recorded as at a
-  // match, and the search after the drain knows the late lanes.
-  assign split_seen = failed_hold && !(spread_known || slip) && (&holding);
+  // A hold without leads times out only after all copies of its word have arrived, since no skew
+  // reaches 24 cycles. So each lane then holds that word, holds the next one, or holds none
+  // because its copy went by. The lanes that hold the older word come last, and the leads are
+  // recorded as at a match. A time-out with the order known shows a lane that holds none and was
+  // not known to come later to have let the word go by first, and that is added to the order.
+  // The lane that timed out has a backlog, so either way the search drains again.
+  assign split_seen = searching && any_timed_out && !any_lane_in_reset && !spread_known;
+  assign split_free = split_seen && !slip;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || found) begin
+      lead_held <= 4'b1111;
+    end else if (split_free) begin
+      lead_held <= holding;
+    end
+  end
+
+  // LANE ORDER
+  // Copies of one word arrive within 17 cycles, the largest skew, and the next word comes 18 or
+  // more cycles after the last copy, so the lanes whose leads lie within 17 cycles of the largest
+  // hold the older word and come last. A lane whose copy went by holds none and has a lead of a
+  // few cycles. Within each side the leads give the order, apart from lanes within 1 cycle of
+  // each other. The order is worked out over two register stages while the leads stand, which
+  // they do from a match to its pairing check and from a split to the end of the drain after it.
+  always_ff @(posedge clock) begin
+    logic [4:0] top;
+    top = lead[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lead[lane] > top) begin
+        top = lead[lane];
+      end
+    end
+    lead_top <= top;
+  end
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        if ((6'(lead[lane]) + LEAD_SPAN >= 6'(lead_top)) != (6'(lead[other]) + LEAD_SPAN >= 6'(lead_top))) begin
+          order_guess[lane][other] <= 6'(lead[lane]) + LEAD_SPAN >= 6'(lead_top);
+        end else if (lead_held[lane] && lead_held[other]) begin
+          order_guess[lane][other] <= 6'(lead[other]) > 6'(lead[lane]) + LEAD_APART;
+        end else begin
+          order_guess[lane][other] <= lead_held[other] && !lead_held[lane];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      split_pending <= 1'b0;
+      split_pending <= '0;
     end else begin
-      split_pending <= split_seen;
+      split_pending <= {split_pending[1:0], split_free};
     end
   end
 
-  // Late lanes from the leads of a failed match or a split
-  always_comb begin
-    logic [4:0] below;
-    logic [4:0] widest;
-    logic [4:0] cut;
-    widest = '0;
-    cut    = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      below = '0;
-      for (int other = 0; other < 4; other++) begin
-        if (lead[other] < lead[lane] && lead[other] > below) begin
-          below = lead[other];
-        end
-      end
-      if (lead[lane] - below > widest) begin
-        widest = lead[lane] - below;
-        cut    = lead[lane];
-      end
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      late_guess[lane] = lead[lane] >= cut;
-    end
-  end
+  assign order_load = pairing_fault || split_pending[2];
 
   always_ff @(posedge clock) begin
     if (!reset_n || forget_spread || pairing_known) begin
       slip <= 1'b0;
-      late <= '0;
-    end else if (pairing_fault || split_pending) begin
+    end else if (pairing_fault) begin
       slip <= !slip;
-      late <= late_guess;
+    end else if (split_pending[2]) begin
+      slip <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (!reset_n) begin
+          earlier[lane][other] <= 1'b0;
+        end else if (order_load) begin
+          earlier[lane][other] <= order_guess[lane][other];
+        end else if (split_seen && slip && timed_out[lane] && !holding[other] && !earlier[other][lane]) begin
+          earlier[lane][other] <= 1'b1;
+        end
+      end
     end
   end
 
