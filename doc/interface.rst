@@ -320,21 +320,27 @@ fails its check. So a match made without known leads is checked:
   checks, the leads are known.
 - If it fails, it goes to capture marked bad (status bit 4, with bits 0 and 1 clear) and is counted
   in ``RX_BAD``, not as a CRC or FEC error. The block flushes, which ``REALIGNMENTS`` counts, and
-  searches again from the first step. The lanes whose leads lie above the widest gap between the
-  recorded leads are taken as late.
-- A hold that times out without known leads while all four lanes hold an alignment word spans more
-  than any skew, so the lanes that hold the older words are taken as late in the same way.
-- With the late lanes known, a late lane drops an alignment word that arrived 3 or more cycles ago
-  while some lane that is not late holds none, and the lanes pair on the next word. The match that
-  follows is checked as above. If its first flit fails as well, the late lanes are forgotten and
-  the search goes on as after a core reset.
+  searches again from the first step, with the order of the lanes taken from the leads.
+- A hold that times out without known leads gives the order of the lanes too, and the search
+  starts again from the first step. By then every copy of the word has arrived, so each lane holds
+  that word, holds the next one, or holds none because its copy went by.
+
+The order says which lanes' copies arrive before which. The lanes whose leads lie within 17 cycles
+(16 ns) of the largest held the older word and come after all others. On each side the leads order
+the lanes, apart from lanes within one cycle of each other, and a lane that held no word comes after
+those that held the next one. With the order known, a lane drops an alignment word that arrived 3
+or more cycles ago while some lane that comes before it holds none, and the lanes pair on the next
+word. The match that follows is checked as above. A hold that times out with the order known shows
+that the lanes that held none came first. That is added to the order, and the search starts again
+from the first step. If the first flit after a match made with the order fails as well, the order
+is forgotten and the search goes on as after a core reset.
 
 A device flit that fails its check as the first flit after such a match is taken for a wrong
-pairing as well. The block then realigns, and if the lanes it takes as late are not, their holds
-fail until the eighth failed hold forgets them.
+pairing as well. The block then realigns with an order that may be wrong, and if it is, the holds
+fail until the eighth failed hold forgets it.
 
-Recovery runs from the rise of the reset input to word 0 of the first good flit on ``cap_data``.
-With an alignment word every four flits and 16 ns of skew:
+Recovery runs from the rise of the reset input to word 0 of the first good flit on ``cap_data``,
+with an alignment word every four flits and up to 16 ns of skew:
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +350,12 @@ With an alignment word every four flits and 16 ns of skew:
    * - ``rx_rst_nN`` of one to three lanes, leads known
      - up to about 350 core cycles
    * - ``core_rst_n``, or ``rx_rst_nN`` of all four lanes together
-     - up to about 500 core cycles
+     - up to about 850 core cycles
 
-Most of either is the first step. After a failed pairing check the late lanes hold about 17 words,
-which they discard at the 6% by which the reads outrun the writes.
+Most of either is the first step. After a failed pairing check or a time-out one lane holds about
+17 to 24 words, which it discards at the 6% by which the reads outrun the writes, so a search that
+needs a second drain takes about 350 cycles more. Almost every search after a core reset or a
+reset of all lanes needs one drain at most and ends within about 460 cycles.
 
 An elastic buffer cannot underflow, since the read side reads only when every lane holds a word. A
 lane that stops delivering shows as an overflow of the other lanes. A byte parity error read from a

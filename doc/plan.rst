@@ -280,16 +280,24 @@ it held, so it reaches its next alignment word late. Its age is therefore taken 
 the words behind its head, and not from the cycle the word reached the head.
 
 The leads are unknown after a core reset and after a reset of all four lanes, and a search then
-often begins in the middle of the device's traffic. Timing cannot separate the two pairings at
-the largest skew, but the flits can: lanes locked one interval apart fail every flit check. A
-wrong pairing also leaves a mark in its leads, 17 ns or more between the lanes that held the
-older word and the rest, where a right one has at most 16 ns. So a match without leads is kept at
-once only when all its leads are 12 cycles or less, and otherwise only when its first whole flit
-passes. A failed flit names the late lanes, those above the widest gap between the leads. In the
-next search a late lane gives up a word that no other lane holds within 3 cycles, since its
-partners arrive before it. It gives up early because each cycle a late lane holds adds a word to
-its backlog and a cycle to the other lanes' wait for its next word, and with 17 cycles of skew
-their 24-cycle limit leaves 7.
+often begins in the middle of the device's traffic. Timing cannot separate the two pairings at the
+largest skew, but the flits can: lanes locked one interval apart fail every flit check. A wrong
+pairing also leaves a mark in its leads, 17 ns or more between the lanes that held the older word
+and the rest, where a right one has at most 16 ns. So a match without leads is kept at once only
+when all its leads are 12 cycles or less, and otherwise only when its first whole flit passes.
+
+A failed flit, or a hold that times out, gives the order of the lanes: which lanes' copies come
+before which. In the next search a lane gives up a word that a lane before it does not hold within
+3 cycles, since that lane's copy went by. It gives up early because each cycle a lane holds adds a
+word to its backlog and a cycle to the other lanes' wait for its next word, and with 17 cycles of
+skew their 24-cycle limit leaves 7. The order is worked out from the lead registers in two
+register stages, which keeps it off the critical paths of the deskew. Nothing needs it sooner: a
+pairing check ends at least 10 cycles after its match, and the order after a time-out is loaded
+three cycles later, while the drain runs.
+
+A time-out leaves one lane with a backlog of about 24 words, which only a drain removes, at the
+6% by which the reads outrun the writes. That is about 350 cycles, and it is why a search after a
+core reset needs up to about 850 cycles where one drain takes about 460.
 
 A lane held in reset shows no word, so the other lanes drop each alignment word they hold. Those
 drops do not count as failed holds, and the leads survive a lane reset of any length. The
