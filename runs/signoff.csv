@@ -5,13 +5,13 @@ lle,bench_tx_cycles_per_flit,8
 lle,cell_area_um2,9876.55
 lle,core_area_um2,45525
 lle,die_area_um2,46470.9
-lle,excepted_endpoints,794
+lle,excepted_endpoints,788
 lle,exceptions,27
 lle,hold_slack_ns,0.004687
 lle,max_delays_ns,0.8
 lle,period_ns,0.941
 lle,power_mw,142.416
 lle,setup_slack_ns,0.01089
-lle,synth_cells,54598
+lle,synth_cells,55012
 lle,timed_endpoints,44103
-lle,wire_length_um,751214
+lle,wire_length_um,774833
