@@ -8,21 +8,18 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-These notes describe release 1.4, commit 14250c4, which carries the RTL fixes of the alignment
-search and the replay timer. Its layout comes from two runs of ``make signoff`` from synthesis to
-GDS and the sign-off command (``runs/release_1_4``). Run ``rtl_fix_pass`` built it from a clean
-checkout of commit a3eb45f, and the release run ``release_1_4`` repeats the flow from a clean
-checkout of 14250c4. The views in ``views/`` are those of ``rtl_fix_pass``, committed in 14250c4,
-and every figure below is from that run unless it names another. In that run ``make own-checks``,
-``make scan-shift``, ``make views`` and ``make macro-timing`` passed. Its sign-off command failed
-only ``rebuilt``, against the views of release 1.3 then committed, and ``record``, since the
-excepted endpoints had moved from 776 to 794.
-The release run then gave ``SIGNOFF PASS lle: 30 passed`` with every part passing, and its
-sign-off figures equal those of ``rtl_fix_pass``.
+These notes describe release 1.5, commit RELEASE_COMMIT, which carries the deskew's check of a
+pairing made without lane leads and the lane order that it takes after a failed check or a
+time-out. Its layout comes from run ``pairing_check_pass``, ``make signoff`` from synthesis to GDS
+and the sign-off command on a clean checkout of commit f8ce256 on 8 threads. The views in
+``views/`` are those of ``pairing_check_pass``, committed in RELEASE_COMMIT, and every figure below
+is from that run unless it names another. In that run ``make own-checks``, ``make scan-shift``,
+``make views`` and ``make macro-timing`` passed. Its sign-off command failed only ``rebuilt``,
+against the views of release 1.4 then committed, and passed the other 29 checks.
 
 Every clock tree meets its skew and insertion limits at both corners, and the registers behind
 every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface
-budgets, below). The timing models' clock-to-output arcs lie within 0.98 ps of the routed block's,
+budgets, below). The timing models' clock-to-output arcs lie within 0.91 ps of the routed block's,
 against 2 ps (Output model optimism, below).
 Figures that pass through an SRAM macro rest on the kit's typical-only macro views and are
 estimates.
@@ -33,7 +30,7 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views`` and reads
 each one back (``make check-views``, below). It runs no stage of the flow, so it follows
 ``make signoff``. ``VIEWS_RESULTS`` and ``VIEWS`` name another database folder and view folder.
-In ``rtl_fix_pass`` it took about 12 minutes, with the writing sessions and then the read-back
+In ``pairing_check_pass`` it took about 15 minutes, with the writing sessions and then the read-back
 sessions running four at a time.
 
 .. list-table::
@@ -149,10 +146,10 @@ holds M7 obstructions in six vertical stripes, each a third of a sixth of the wi
 (916 of 2,749 tracks). The database keeps these obstructions for the block's own router, and the
 abstract leaves them out, so that the stripes are open to the top.
 
-With the supply straps and the block's own M7 wiring, the free M7 columns of ``rtl_fix_pass``
-are these, stripes included. Each runs from the VDD strap west of its stripe to the VSS strap
-east of it, except where the block's own M7 wiring comes closer. That wiring starts the fourth
-column 0.126 um east of the VDD strap and ends the fifth 0.118 um short of the VSS strap.
+With the supply straps and the block's own M7 wiring, the free M7 columns of
+``pairing_check_pass`` are these, stripes included. Each runs from the VDD strap west of its
+stripe to the VSS strap east of it, except where the block's own M7 wiring comes closer. That
+wiring starts the fourth column 0.126 um east of the VDD strap.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +170,13 @@ column 0.126 um east of the VDD strap and ends the fifth 0.118 um short of the V
      - 97.696 to 107.747
      - 10.051
    * - 127.101 to 136.878
-     - 126.901 to 136.960
-     - 10.059
+     - 126.901 to 137.078
+     - 10.177
    * - 156.432 to 166.209
      - 156.232 to 166.409
      - 10.177
 
-Smaller free columns lie between them, 89.904 um or 1,398 tracks (50.9%) free in all.
+Smaller free columns lie between them, 85.913 um or 1,336 tracks (48.6%) free in all.
 
 Power
 -----
@@ -192,15 +189,16 @@ Power
 - VSS has 14 straps, at x = 1.308, 7.945, 19.754, 37.276, 49.085, 66.607, 78.416, 95.938, 107.747,
   125.269, 137.078, 154.600, 166.409 and 172.502 um, the plan's 14 pairs. The six VSS straps east
   of the reserved stripes, missing from earlier passes, are now present. The grid was fixed
-  before ``release_1_0``. The abstract's read-back of ``rtl_fix_pass`` finds
+  before ``release_1_0``. The abstract's read-back of ``pairing_check_pass`` finds
   14 VDD straps of use POWER and 14 VSS straps of use GROUND, all on M7, 0.544 um wide and the
   core's full height.
 - Inside the block, static IR drop is at most 2% of the supply per rail (12.6 mV) at SS, measured
   from the block's own M7 pins, with 3 mW for each 256x128 macro and 1 mW for each smaller one.
-  Sign-off of ``rtl_fix_pass`` gives 1.16% (7.3 mV) on VDD and 1.40% (8.8 mV)
-  on VSS, both worst at ``u_eb3.u_bank0``, with each rail fed at its 14 M7 pins. The top's drop
-  to the block's pins adds to it, so the chip's budget must leave the block its 2% on each rail.
-- Power on the ``workload`` run of ``rtl_fix_pass`` is 142.4 mW at SS,
+  Sign-off of ``pairing_check_pass`` gives 1.16% (7.3 mV) on VDD, worst at ``u_eb3.u_bank1``,
+  and 1.40% (8.8 mV) on VSS, worst at ``u_eb3.u_bank0``, with each rail fed at its 14 M7 pins.
+  The top's drop to the block's pins adds to it, so the chip's budget must leave the block its 2%
+  on each rail.
+- Power on the ``workload`` run of ``pairing_check_pass`` is 142.7 mW at SS,
   117.4 mW of it in the macros as above (estimate).
 
 Clocks
@@ -245,7 +243,7 @@ For the chip's tree balancing, the models' clock tree paths are the earliest and
 the block's registers, rising edge, without derate. They equal the routed block's own figures at
 each corner. The largest arrival with the SDC's 5% derate and the macro clock pins included, the
 mean at SS and the macro clock pins' offsets from the mean are from ``make own-checks``. All are
-from ``rtl_fix_pass``. The chip balances its clock trees to these figures as
+from ``pairing_check_pass``. The chip balances its clock trees to these figures as
 given.
 
 .. list-table::
@@ -258,47 +256,47 @@ given.
      - register mean SS (ps)
      - macro clock pins from the mean, SS / FF (ps)
    * - ``core_clk``
-     - 193.1 to 256.9
-     - 140.2 to 194.3
-     - 298.0 / 215.8
-     - 269.0
-     - -29.6 to -3.5 / -23.9 to +6.4
+     - 195.7 to 255.7
+     - 141.7 to 195.4
+     - 296.5 / 216.5
+     - 274.4
+     - -26.3 to +21.6 / -25.0 to +22.9
    * - ``rx_clk0``
-     - 58.1 to 73.7
-     - 39.8 to 53.0
-     - 89.4 / 61.1
-     - 83.8
-     - -14.3 to -9.2 / -12.9 to -7.2
+     - 58.0 to 74.4
+     - 39.7 to 52.8
+     - 90.4 / 61.0
+     - 84.0
+     - -12.9 to -8.3 / -11.3 to -6.2
    * - ``rx_clk1``
-     - 50.4 to 69.2
-     - 33.4 to 51.5
-     - 94.4 / 63.7
-     - 88.7
-     - -24.4 to -22.7 / -18.9 to -17.2
+     - 57.9 to 75.5
+     - 39.7 to 54.2
+     - 91.6 / 62.5
+     - 84.6
+     - -17.7 to -11.8 / -16.6 to -10.2
    * - ``rx_clk2``
-     - 56.9 to 66.8
-     - 38.1 to 45.4
-     - 80.5 / 52.6
-     - 77.1
-     - -10.3 to -6.7 / -8.4 to -4.6
+     - 50.5 to 67.8
+     - 33.4 to 49.8
+     - 93.7 / 62.8
+     - 87.9
+     - -24.1 to -23.1 / -18.7 to -17.5
    * - ``rx_clk3``
-     - 60.4 to 71.8
-     - 41.9 to 49.9
-     - 87.2 / 57.8
-     - 84.4
-     - -15.3 to -14.6 / -11.5 to -10.5
+     - 59.3 to 72.6
+     - 40.7 to 51.4
+     - 87.6 / 59.2
+     - 83.4
+     - -8.0 to -6.8 / -5.8 to -4.4
    * - ``ring_clk``
-     - 62.1 to 73.4
-     - 42.4 to 52.3
-     - 93.3 / 61.5
-     - 89.6
+     - 60.5 to 73.1
+     - 41.3 to 52.4
+     - 91.9 / 61.4
+     - 86.5
      - no macro
 
 The ``core_clk`` tree meets both of the block's limits at both corners. Its skew with the macros
-is 58.6 ps at SS against 80 ps. The earliest clock pin is the macro pin
-``u_eb3.u_bank0.u_macro/rclk`` at 239.4 ps and the latest the register
-``u_tx_gen.new_word[168]`` at 298.0 ps, 52.0 ps under the 350 ps insertion limit. At FF the skew
-is 51.1 ps and the insertion 215.8 ps. The five lane and ring trees meet
+is 48.4 ps at SS against 80 ps. The earliest clock pin is the macro pin
+``u_tx_gen.u_template_high.u_macro/clk`` at 248.1 ps and the latest the register
+``u_capture.g_entry[15].g_slice[3].value[0]`` at 296.5 ps, 53.5 ps under the 350 ps insertion
+limit. At FF the skew is 50.6 ps and the insertion 216.5 ps. The five lane and ring trees meet
 both limits at both corners.
 
 Interface budgets
@@ -310,9 +308,9 @@ block's clock at its registers (``at_mean_arrival``), so the chip's launching an
 registers must sit at that insertion delay for the budgets to hold.
 
 The block's registers behind each group of ports must lie within 5% of their clock's period of
-its mean arrival. On ``rtl_fix_pass`` every group meets this at both corners.
-The farthest register is ``u_tx_out.skid_data[190]`` in the transmit group, 19.5 ps early at SS
-and 19.9 ps early at FF. The
+its mean arrival. On ``pairing_check_pass`` every group meets this at both corners.
+The farthest register is ``u_capture.g_output[2].word[23]`` in the capture group, 26.1 ps early
+at SS and 22.3 ps early at FF. The
 capture output registers have one clock gate for each 64-bit slice of ``cap_data``
 (``u_capture.g_output[S].word[B]``). The ``cap_last`` and ``cap_status`` registers go with the
 slice of bits 127 to 64, as ``g_output[1].g_control.last`` and ``word_status``, and the netlist
@@ -331,49 +329,49 @@ measured on the routed block, so they include these offsets.
    * - ``tx_*``
      - ``core_clk``
      - 523
-     - -19.5 to +0.8
-     - -19.9 to +7.4
+     - -12.6 to +15.9
+     - -14.4 to +13.1
      - 47.0
    * - ``cap_*``
      - ``core_clk``
      - 292
-     - -18.3 to +14.5
-     - -17.6 to +13.0
+     - -26.1 to -2.3
+     - -22.3 to -3.5
      - 47.0
    * - lane 0
      - ``rx_clk0``
      - 65
-     - -6.1 to +5.5
-     - -6.1 to +5.3
+     - -1.9 to +6.4
+     - -1.9 to +5.8
      - 50.0
    * - lane 1
      - ``rx_clk1``
      - 65
-     - -6.1 to +5.5
-     - -7.4 to +6.1
+     - -1.0 to +4.3
+     - -0.6 to +4.0
      - 50.0
    * - lane 2
      - ``rx_clk2``
      - 65
-     - -2.0 to +3.4
-     - -2.2 to +3.1
+     - -5.4 to +5.6
+     - -6.9 to +5.9
      - 50.0
    * - lane 3
      - ``rx_clk3``
      - 65
-     - -1.1 to +2.0
-     - -1.1 to +2.0
+     - -2.3 to +2.9
+     - -3.2 to +3.3
      - 50.0
    * - ``ring_*``
      - ``ring_clk``
      - 66
-     - -0.6 to +3.8
-     - -0.8 to +4.3
+     - -2.4 to +4.5
+     - -2.6 to +4.9
      - 250.0
 
-Sign-off measures the same spread against its own mean (249 ps at SS). In ``rtl_fix_pass``
-its port-skew check passes on ``core_clk`` with 23.7, 21.1 and 20.6 ps at SS, TT
-and FF against 47.05 ps, and none of the 832 port registers is over.
+Sign-off measures the same spread against its own mean (254 ps at SS). In ``pairing_check_pass``
+its port-skew check passes on ``core_clk`` with 24.5, 21.8 and 20.9 ps at SS, TT
+and FF against 47.05 ps, and none of the 834 port registers is over.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +405,7 @@ and FF against 47.05 ps, and none of the 832 port registers is over.
      - none
      - asynchronous, at most 800 ps to the reset synchronizers inside
 
-The models' arcs on ``rtl_fix_pass``, measured against each port's own clock
+The models' arcs on ``pairing_check_pass``, measured against each port's own clock
 at the pin, at SS and FF. The routed block gives the same setup and hold to 0.01 ps. For outputs
 the model gives one clock-to-output, the latest, at 10 fF beyond the pin. The routed block's
 earliest is listed beside it, since the chip's hold checks on these outputs need it and the model
@@ -424,51 +422,51 @@ does not carry it.
      - block FF (ps)
    * - ``rx_data0[5]``
      - setup / hold to ``rx_clk0``
-     - 73.8 / -30.5
-     - 73.8 / -30.5
-     - 22.7 / -2.9
-     - 22.7 / -2.9
+     - 74.4 / -30.9
+     - 74.4 / -30.9
+     - 24.2 / -4.6
+     - 24.2 / -4.6
    * - ``ring_in_data[3]``
      - setup / hold to ``ring_clk``
-     - 91.8 / -51.9
-     - 91.8 / -51.9
-     - 32.0 / -12.5
-     - 32.0 / -12.5
+     - 77.2 / -35.6
+     - 77.2 / -35.6
+     - 26.4 / -7.1
+     - 26.4 / -7.1
    * - ``tx_ready``
      - setup / hold to ``core_clk``
-     - 128.0 / 124.3
-     - 128.0 / 124.3
-     - 78.6 / 108.1
-     - 78.6 / 108.1
+     - 124.7 / 121.1
+     - 124.7 / 121.1
+     - 49.1 / 110.4
+     - 49.1 / 110.4
    * - ``cap_ready``
      - setup / hold to ``core_clk``
-     - 57.2 / 130.8
-     - 57.2 / 130.8
-     - -3.3 / 106.2
-     - -3.3 / 106.2
+     - 84.7 / 143.4
+     - 84.7 / 143.4
+     - 15.0 / 116.0
+     - 15.0 / 116.0
    * - ``tx_data0[5]``
      - ``core_clk`` to output, latest / earliest
-     - 394.0
-     - 394.4 / 368.9
-     - 256.7
-     - 257.2 / 246.2
+     - 389.7
+     - 390.1 / 366.2
+     - 249.2
+     - 249.7 / 238.5
    * - ``cap_data[0]``
      - ``core_clk`` to output, latest / earliest
-     - 383.8
-     - 384.1 / 359.2
-     - 250.5
-     - 250.8 / 238.5
+     - 360.9
+     - 361.4 / 331.7
+     - 231.0
+     - 231.5 / 219.5
    * - ``ring_out_data[3]``
      - ``ring_clk`` to output, latest / earliest
-     - 201.5
-     - 202.0 / 184.9
-     - 116.0
-     - 116.5 / 110.6
+     - 208.5
+     - 209.0 / 188.9
+     - 116.3
+     - 116.7 / 110.3
 
 - The hold figures of ``tx_ready`` and ``cap_ready`` are large because the block's ``core_clk``
   tree is about 270 ps deep. With the chip's registers balanced to the block's mean, the SDC's
   hold of 0 ps is what the chip must meet.
-- In the routed block a port's earliest clock-to-output lies up to 34.1 ps (SS) and 19.6 ps (FF)
+- In the routed block a port's earliest clock-to-output lies up to 36.6 ps (SS) and 19.8 ps (FF)
   below its latest. A chip hold check that takes the model alone is optimistic by up to that much.
 - The models' latest clock-to-output lies slightly below the block's, as below.
 
@@ -483,9 +481,9 @@ out early by about the delay of that load through the wire. No option of the wri
 the SDC changes this.
 
 The flow therefore moves every output's port buffer to its pin before the first repair (556
-buffers on ``rtl_fix_pass``), and the register's own driver carries the long wire inside the
+buffers on ``pairing_check_pass``), and the register's own driver carries the long wire inside the
 block, where the model times it in full. At 10 fF beyond the pin the models' clock to output then
-lies below the routed block's by at most these amounts, as the read-back of ``rtl_fix_pass``
+lies below the routed block's by at most these amounts, as the read-back of ``pairing_check_pass``
 measures them, and no output is outside the check's 2 ps.
 
 .. list-table::
@@ -496,16 +494,16 @@ measures them, and no output is outside the check's 2 ps.
      - worst port, model / block (ps)
      - outputs more than 2 ps apart
    * - SS
-     - 0.98
-     - ``scan_out[0]``, 425.2 / 426.2
+     - 0.89
+     - ``scan_out[15]``, 347.1 / 348.0
      - 0
    * - TT
-     - 0.84
-     - ``scan_out[0]``, 330.1 / 331.0
+     - 0.89
+     - ``tx_data1[49]``, 334.2 / 335.0
      - 0
    * - FF
-     - 0.88
-     - ``scan_out[0]``, 279.5 / 280.4
+     - 0.91
+     - ``scan_out[15]``, 216.5 / 217.4
      - 0
 
 The difference grows with the chip's load, which the constraints hold to 10 fF (Pins, above).
@@ -536,9 +534,12 @@ idle. The top holds each reset for at least its minimum length, with the clocks 
      - 4 ``ring_clk`` cycles (20 ns), with ``ring_clk`` and ``core_clk`` running
 
 The resets need no order among themselves. Applied together they leave the block idle with
-sequence numbers at 0, realigning on the device's next alignment words. A lane reset alone flushes
-all four lanes. A ring reset alone leaves the core running. During a core reset and for at least
-16 core cycles after it, the ring station answers requests with status 2.
+sequence numbers at 0, realigning on the device's next alignment words. After a core reset or a
+reset of all four lanes in mid-traffic, the block delivers good flits again within about 850 core
+cycles of the reset input's rise, with an alignment word every four flits and up to 16 ns of skew
+(interface specification, Realignment). A lane reset alone flushes all four lanes. A ring reset
+alone leaves the core running. During a core reset and for at least 16 core cycles after it, the
+ring station answers requests with status 2.
 
 Scan
 ----
@@ -552,12 +553,12 @@ The flops of the reset synchronizers have an asynchronous clear and are in no ch
    * - chains
      - clock
      - flops each
-   * - 0
+   * - 0, 2, 4, 6, 8
      - ``core_clk``
-     - 805
-   * - 1 to 10
+     - 809
+   * - 1, 3, 5, 7, 9, 10
      - ``core_clk``
-     - 806
+     - 810
    * - 11 to 14
      - ``rx_clk0`` to ``rx_clk3``
      - 177
@@ -565,13 +566,13 @@ The flops of the reset synchronizers have an asynchronous clear and are in no ch
      - ``ring_clk``
      - 306
 
-There are 9,879 scan flops in all, 8,865 of them on ``core_clk``. In functional use the top holds ``test_mode`` and ``scan_en``
+There are 9,919 scan flops in all, 8,905 of them on ``core_clk``. In functional use the top holds ``test_mode`` and ``scan_en``
 at 0. To shift:
 
 - Set ``test_mode`` to 1. Every synchronizer and reset synchronizer then passes its input straight
   through, so the reset inputs reach the flops directly, and the top holds all six resets high.
 - Set ``scan_en`` to 1, which selects ``SI`` on every scan flop and opens every clock gate.
-- Run all six clocks at up to 100 MHz (the ``shift`` SDC), for 806 cycles to fill every chain.
+- Run all six clocks at up to 100 MHz (the ``shift`` SDC), for 810 cycles to fill every chain.
   Each chain shifts on its own clock, the lane and ring chains in fewer cycles.
 - Every stage inverts, since the scan flop (``SDFH``) has only ``QN``. ``lle_scan_chains.txt``
   gives each flop's chain and position, from which the expected pattern follows.
@@ -579,15 +580,15 @@ at 0. To shift:
 ``make scan-shift`` simulates the shift on the routed netlist. Each chain of ``L`` flops takes
 ``2L + 64`` pseudo-random bits. The first ``L`` bits out of ``scan_out`` come from the random
 start state and are not judged, and the other ``L + 64`` are compared, so every flop has carried
-compared bits. On ``rtl_fix_pass`` the 16 chains gave 10,903 compared bits
-(the 9,879 flops plus 64 for each chain) and no miss.
+compared bits. On ``pairing_check_pass`` the 16 chains gave 10,943 compared bits
+(the 9,919 flops plus 64 for each chain) and no miss.
 
 Gray pointer buses
 ------------------
 
 Each lane's elastic buffer crosses into ``core_clk`` by a Gray write pointer and back by a Gray
 read pointer. Late arrivals at the first synchronizer stage, with extracted parasitics, from
-``make own-checks`` on ``rtl_fix_pass``. The delay runs from the launch
+``make own-checks`` on ``pairing_check_pass``. The delay runs from the launch
 register's clock pin, and the skew is the spread of the bits' arrivals. The limits are 150 ps of
 skew and 800 ps a bit.
 
@@ -602,58 +603,58 @@ skew and 800 ps a bit.
      - FF largest delay (ps)
    * - ``u_eb0.read_gray``
      - ``core_clk`` to ``rx_clk0``
-     - 32.6
-     - 121.9
-     - 18.8
-     - 64.2
+     - 30.5
+     - 120.2
+     - 16.8
+     - 63.0
    * - ``u_eb0.write_gray``
      - ``rx_clk0`` to ``core_clk``
-     - 31.4
-     - 115.1
-     - 16.7
-     - 60.4
+     - 30.0
+     - 114.6
+     - 15.8
+     - 60.0
    * - ``u_eb1.read_gray``
      - ``core_clk`` to ``rx_clk1``
-     - 34.4
-     - 122.3
-     - 18.3
-     - 64.3
+     - 34.3
+     - 123.0
+     - 18.6
+     - 64.5
    * - ``u_eb1.write_gray``
      - ``rx_clk1`` to ``core_clk``
-     - 30.0
-     - 115.3
-     - 16.9
-     - 60.7
+     - 32.4
+     - 117.4
+     - 16.5
+     - 61.1
    * - ``u_eb2.read_gray``
      - ``core_clk`` to ``rx_clk2``
-     - 43.9
-     - 129.7
-     - 24.7
-     - 68.6
+     - 38.7
+     - 126.7
+     - 21.6
+     - 67.0
    * - ``u_eb2.write_gray``
      - ``rx_clk2`` to ``core_clk``
-     - 33.3
-     - 118.7
-     - 17.2
-     - 61.8
+     - 32.7
+     - 114.7
+     - 21.1
+     - 60.3
    * - ``u_eb3.read_gray``
      - ``core_clk`` to ``rx_clk3``
-     - 35.7
-     - 122.6
-     - 19.1
-     - 64.3
+     - 34.9
+     - 125.3
+     - 18.9
+     - 65.5
    * - ``u_eb3.write_gray``
      - ``rx_clk3`` to ``core_clk``
-     - 36.4
-     - 120.0
-     - 19.1
-     - 62.5
+     - 35.6
+     - 121.4
+     - 18.4
+     - 63.0
 
 Read-back
 ---------
 
 ``make check-views`` reads each view as the top would, one session a part, and fails where a part
-fails. In ``rtl_fix_pass`` it took about 10 minutes, most of it in the 18 port-slack sessions.
+fails. In ``pairing_check_pass`` it took about 12 minutes, most of it in the 18 port-slack sessions.
 
 .. list-table::
    :header-rows: 1
@@ -661,37 +662,37 @@ fails. In ``rtl_fix_pass`` it took about 10 minutes, most of it in the 18 port-s
 
    * - part
      - what is checked
-     - ``rtl_fix_pass``
+     - ``pairing_check_pass``
    * - abstract
      - every netlist port is a pin, on its edge and layer and in its lane band and bit order; 14
        VDD and 14 VSS straps on M7; obstructions on M1 to M6; the edge end of every pin free for
        at least the layer's minimum width; M7 columns free for a third of the tracks, each
        reserved stripe inside one
-     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 50.9%
+     - passes all 11 checks: 14 VDD and 14 VSS straps, every pin free for its full 84 nm, 48.6%
        of M7 free
    * - netlist
      - ``lle.v`` links against the kit's technology, cell and macro LEFs and the SS libraries
-     - passes: 61,733 instances, 20 macros, every cell in Liberty
+     - passes: 62,020 instances, 20 macros, every cell in Liberty
    * - constraints
      - each SDC read in OpenSTA on ``lle.v`` with ``lle_SS.spef`` and ``lle_corner`` set to ``SS``,
        no warning in the read, the six clocks defined; the first timing update's warnings are
        listed
-     - passes in both modes, no warning; worst setup and hold +7.0 and +22.1 ps (``func``),
-       +186.6 and +33.9 ps (``shift``)
+     - passes in both modes, no warning; worst setup and hold +15.2 and +13.5 ps (``func``),
+       +241.2 and +17.9 ps (``shift``)
    * - port slacks
      - each SDC read on the routed database with the corner's SPEF and ``lle_corner`` set, in a
        session that refuses ``source``; every port's worst setup and hold slack equals the one
        with the block's own constraints, read as sign-off reads them, within 0.5 ps at SS, TT and
        FF, one corner a session
-     - passes in both modes at every corner, 1,784 slacks in ``func`` and 1,220 in ``shift``, all
+     - passes in both modes at every corner, 1,784 slacks in ``func`` and 1,222 in ``shift``, all
        identical
    * - models
      - each corner's model loads alone in OpenSTA with no warning, has every port; each clock's
        clock tree paths, every data input's setup and hold and every data output's clock to
        output at 10 fF equal the routed block's with that corner's SPEF, 0.5 ps on inputs and
        clock trees, 2 ps on outputs
-     - passes at every corner: inputs and clock trees agree to 0.01 ps, outputs to 0.98 ps (SS),
-       0.84 ps (TT) and 0.88 ps (FF)
+     - passes at every corner: inputs and clock trees agree to 0.01 ps, outputs to 0.89 ps (SS),
+       0.89 ps (TT) and 0.91 ps (FF)
 
 We saw the abstract check fail on a copy of ``release_1_0``'s ``lle.lef`` with the pin
 ``rx_data0[0]`` deleted and ``cap_data[0]`` moved to the west edge: ``pins_present`` named the
@@ -710,5 +711,5 @@ Open
 
 - The models give no earliest clock-to-output. The routed block's earliest is listed beside the
   models' arcs (Interface budgets, above).
-- The models' area is the cells' area, 24,074 um2, not the outline's 46,471 um2.
+- The models' area is the cells' area, 24,118 um2, not the outline's 46,471 um2.
 - The macro timing in every view rests on typical-only macro views and is an estimate.
