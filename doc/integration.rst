@@ -8,11 +8,11 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-These notes describe release 1.5, commit RELEASE_COMMIT, which carries the deskew's check of a
+These notes describe release 1.5, commit f5e03ab, which carries the deskew's check of a
 pairing made without lane leads and the lane order that it takes after a failed check or a
 time-out. Its layout comes from run ``pairing_check_pass``, ``make signoff`` from synthesis to GDS
 and the sign-off command on a clean checkout of commit f8ce256 on 8 threads. The views in
-``views/`` are those of ``pairing_check_pass``, committed in RELEASE_COMMIT, and every figure below
+``views/`` are those of ``pairing_check_pass``, committed in f5e03ab, and every figure below
 is from that run unless it names another. In that run ``make own-checks``, ``make scan-shift``,
 ``make views`` and ``make macro-timing`` passed. Its sign-off command failed only ``rebuilt``,
 against the views of release 1.4 then committed, and passed the other 29 checks.

@@ -187,3 +187,21 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,513 (54.4%)
+   * - ``pairing_trial``
+     - 7de6f6c
+     - clock tree (4_1), stopped
+     - -174.7 against the repair margin (late-lane mask)
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+   * - ``pairing_check_pass``
+     - f8ce256
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +15.2 (core_clk, func, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,799 (54.5%)
