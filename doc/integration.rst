@@ -15,7 +15,9 @@ and the sign-off command on a clean checkout of commit f8ce256 on 8 threads. The
 ``views/`` are those of ``pairing_check_pass``, committed in f5e03ab, and every figure below
 is from that run unless it names another. In that run ``make own-checks``, ``make scan-shift``,
 ``make views`` and ``make macro-timing`` passed. Its sign-off command failed only ``rebuilt``,
-against the views of release 1.4 then committed, and passed the other 29 checks.
+against the views of release 1.4 then committed, and passed the other 29 checks. The release run
+``release_1_5`` repeated the flow from a clean checkout of f5e03ab and ended in SIGNOFF PASS with
+the same figures.
 
 Every clock tree meets its skew and insertion limits at both corners, and the registers behind
 every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface
