@@ -16,8 +16,6 @@ module lle_deskew (
   output logic [3:0]   read_take,
 
   // PAIRING CHECK
-  input  logic         pairing_pass,
-  input  logic         pairing_fail,
   output logic         pairing_check,
 
   // TO RX_FLIT
@@ -41,6 +39,9 @@ module lle_deskew (
   localparam logic [5:0] LATE_GRACE = 6'd3;
   localparam logic [5:0] LEAD_APART = 6'd1;
   localparam logic [5:0] LEAD_SPAN = 6'd17;
+  localparam logic [4:0] FILL_CYCLES = 5'd16;
+  localparam logic [10:0] FILL_SPREAD = 11'd264;
+  localparam logic [10:0] FILL_APART = 11'd16;
 
   logic       all_valid;
   logic [3:0] align_seen;
@@ -72,6 +73,18 @@ module lle_deskew (
   logic [3:0] step_enable [4];
   logic [3:0] late_alone;
   logic       narrow;
+  logic       measuring;
+  logic [5:0] lane_fill [4];
+  logic [9:0] fill_sum [4];
+  logic [4:0] fill_count;
+  logic [3:0] fill_wider [4];
+  logic [3:0] fill_ahead [4];
+  logic       fill_compared;
+  logic [3:0] fill_high;
+  logic       fill_wide;
+  logic       fill_pass;
+  logic       fill_fail;
+  logic [3:0] fill_order [4];
   logic       pairing_known;
   logic       pairing_fault;
   logic       trial_abandon;
@@ -80,7 +93,6 @@ module lle_deskew (
   logic       split_free;
   logic [3:0] lead_held;
   logic [2:0] split_pending;
-  logic       order_load;
   logic [4:0] lead_top;
   logic [3:0] order_guess [4];
   logic [3:0] earlier [4];
@@ -262,17 +274,84 @@ module lle_deskew (
 
   // PAIRING CHECK
   // Without leads, a late lane whose partner copies went by in the drain pairs with the early
-  // lanes' next alignment word, and timing cannot tell: at 16 ns of skew and 33 slots between
-  // alignment words the two pairings differ by 1 ns. A wrong pairing puts every late lane one
-  // interval behind, and its leads are then 17 ns or more. So a match without leads whose leads
-  // are all 12 cycles or less is taken at once, and any other is taken only once the first whole
-  // flit after it passes its check. If that flit fails, rx_flit marks it bad and the block
-  // realigns, with the lane order taken from the leads (below). If the flit after that match
-  // fails too, the block searches again without leads.
-  assign narrow        = (lead[0] <= LEAD_SURE) && (lead[1] <= LEAD_SURE)
-                      && (lead[2] <= LEAD_SURE) && (lead[3] <= LEAD_SURE);
-  assign pairing_known = pairing_check && (narrow || pairing_pass);
-  assign pairing_fault = pairing_check && pairing_fail && deskew_aligned;
+  // lanes' next alignment word. At 16 ns of skew and 33 slots between alignment words the two
+  // pairings differ by 1 ns, less than the lead measurement can resolve at a match, and the flit
+  // content cannot tell them apart either when the device repeats a flit at the alignment
+  // interval. So a match without leads whose leads are all 12 cycles or less is taken at once,
+  // since a pairing one interval apart has a lead of 18 cycles or more. Any other match is checked
+  // by the lanes' fill once they read in lockstep.
+  //
+  // In lockstep every lane gives up one word per read, so the difference between two lanes' words
+  // in hand (backlog plus head) is how many slots earlier one lane's copy of a word arrives than
+  // the other's. A right pairing differs by up to 16 slots, a pairing one interval apart by 17 or
+  // more. A single reading is off by up to a word, but the 941 ps core clock slips against the
+  // 999.9 ps slots by a whole slot every 17 cycles, so the sum over 16 cycles comes within a
+  // fraction of a word of 16 times the true difference. A pause in the device's words only
+  // lowers the difference of a right pairing and raises that of a wrong one. The pairing is taken
+  // if no two sums differ by more than 264 (16.5 words per cycle), and otherwise the block
+  // realigns with the lane order from the sums (below). While the check runs, rx_flit marks a
+  // flit that fails as bad and not as a CRC or FEC error.
+  assign narrow    = (lead[0] <= LEAD_SURE) && (lead[1] <= LEAD_SURE)
+                  && (lead[2] <= LEAD_SURE) && (lead[3] <= LEAD_SURE);
+  assign measuring = pairing_check && deskew_aligned;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fill
+    always_ff @(posedge clock) begin
+      lane_fill[lane] <= backlog[6*lane +: 6] + {5'd0, head_valid[lane]};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || !measuring) begin
+      fill_count <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        fill_sum[lane] <= '0;
+      end
+    end else if (fill_count != FILL_CYCLES) begin
+      fill_count <= fill_count + 5'd1;
+      for (int lane = 0; lane < 4; lane++) begin
+        fill_sum[lane] <= fill_sum[lane] + 10'(lane_fill[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        fill_wider[lane][other] <= 11'(fill_sum[lane]) > 11'(fill_sum[other]) + FILL_SPREAD;
+        fill_ahead[lane][other] <= 11'(fill_sum[lane]) > 11'(fill_sum[other]) + FILL_APART;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      fill_compared <= 1'b0;
+    end else begin
+      fill_compared <= measuring && fill_count == FILL_CYCLES;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      fill_high[lane] = |fill_wider[lane];
+    end
+  end
+
+  assign fill_wide = |fill_high;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || !measuring) begin
+      fill_pass <= 1'b0;
+      fill_fail <= 1'b0;
+    end else begin
+      fill_pass <= fill_compared && !fill_wide;
+      fill_fail <= fill_compared && fill_wide;
+    end
+  end
+
+  assign pairing_known = pairing_check && (narrow || fill_pass);
+  assign pairing_fault = pairing_check && fill_fail && deskew_aligned;
   assign trial_abandon = pairing_check && ((deskew_aligned && flush) || search_restart);
 
   always_ff @(posedge clock) begin
@@ -309,12 +388,30 @@ module lle_deskew (
   end
 
   // LANE ORDER
-  // Copies of one word arrive within 17 cycles, the largest skew, and the next word comes 18 or
-  // more cycles after the last copy, so the lanes whose leads lie within 17 cycles of the largest
-  // hold the older word and come last. A lane whose copy went by holds none and has a lead of a
-  // few cycles. Within each side the leads give the order, apart from lanes within 1 cycle of
-  // each other. The order is worked out over two register stages while the leads stand, which
-  // they do from a match to its pairing check and from a split to the end of the drain after it.
+  // After a wide fill the lanes whose sums lie more than 16.5 words per cycle above another lane's
+  // were paired one interval early, so their copies arrive last. Within each side the sums give
+  // the order, apart from lanes within a word of each other.
+  //
+  // After a split, copies of one word arrive within 17 cycles, the largest skew, and the next word
+  // comes 18 or more cycles after the last copy, so the lanes whose leads lie within 17 cycles of
+  // the largest hold the older word and come last. A lane whose copy went by holds none and has a
+  // lead of a few cycles. Within each side the leads give the order, apart from lanes within 1
+  // cycle of each other. This order rests on the leads of one hold, which are off by up to a
+  // cycle, so at close to 16 ns of skew it can be wrong. A search with a wrong order only costs
+  // time, since its match is checked by the fill like any other. The order is worked out over
+  // two register stages while the leads stand, from the split to the end of the drain after it.
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (fill_high[lane] != fill_high[other]) begin
+          fill_order[lane][other] <= fill_high[lane];
+        end else begin
+          fill_order[lane][other] <= fill_ahead[other][lane];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     logic [4:0] top;
     top = lead[0];
@@ -348,14 +445,10 @@ module lle_deskew (
     end
   end
 
-  assign order_load = pairing_fault || split_pending[2];
-
   always_ff @(posedge clock) begin
     if (!reset_n || forget_spread || pairing_known) begin
       slip <= 1'b0;
-    end else if (pairing_fault) begin
-      slip <= !slip;
-    end else if (split_pending[2]) begin
+    end else if (pairing_fault || split_pending[2]) begin
       slip <= 1'b1;
     end
   end
@@ -365,7 +458,9 @@ module lle_deskew (
       for (int other = 0; other < 4; other++) begin
         if (!reset_n) begin
           earlier[lane][other] <= 1'b0;
-        end else if (order_load) begin
+        end else if (pairing_fault) begin
+          earlier[lane][other] <= fill_order[lane][other];
+        end else if (split_pending[2]) begin
           earlier[lane][other] <= order_guess[lane][other];
         end else if (split_seen && slip && timed_out[lane] && !holding[other] && !earlier[other][lane]) begin
           earlier[lane][other] <= 1'b1;

@@ -48,11 +48,7 @@ module lle_rx_flit
   output logic         rx_fec_error_event,
   output logic         rx_sequence_error_event,
   output logic         rx_duplicate_event,
-  output logic         rx_bad_event,
-
-  // PAIRING CHECK
-  output logic         pairing_pass,
-  output logic         pairing_fail
+  output logic         rx_bad_event
 );
 
   // CYCLE 0: WORD COUNT AND CODES
@@ -191,8 +187,8 @@ module lle_rx_flit
   assign misaligned = check_last && pairing_check && !good;
   assign schedule_nak = failed || sequence_error;
 
-  // A flit that fails the deskew's pairing check is reported as misaligned, not as a CRC or
-  // FEC error, since its lanes come from different flits.
+  // A flit that fails while the deskew checks a new pairing is reported as misaligned, not as a
+  // CRC or FEC error, since its lanes may come from different flits.
   always_comb begin
     status = '0;
     status[0] = crc_error && !pairing_check;
@@ -273,8 +269,6 @@ module lle_rx_flit
       rx_sequence_error_event <= 1'b0;
       rx_duplicate_event <= 1'b0;
       rx_bad_event <= 1'b0;
-      pairing_pass <= 1'b0;
-      pairing_fail <= 1'b0;
     end else begin
       rx_flit_event <= check_last || check_terminate;
       rx_in_order_event <= in_order;
@@ -283,8 +277,6 @@ module lle_rx_flit
       rx_sequence_error_event <= sequence_error;
       rx_duplicate_event <= duplicate;
       rx_bad_event <= status[4];
-      pairing_pass <= good && pairing_check;
-      pairing_fail <= misaligned;
     end
   end
 

@@ -259,8 +259,6 @@ module lle_top #(
   logic         deskew_resync;
   logic         deskew_aligned;
   logic         pairing_check;
-  logic         pairing_pass;
-  logic         pairing_fail;
   logic         realignment_event;
   logic         overflow_event;
   logic         parity_error_event;
@@ -278,8 +276,6 @@ module lle_top #(
     .backlog             (buffer_backlog),
     .lane_in_reset       (lane_in_reset),
     .read_take           (read_take),
-    .pairing_pass        (pairing_pass),
-    .pairing_fail        (pairing_fail),
     .pairing_check       (pairing_check),
     .deskew_word_valid   (deskew_word_valid),
     .deskew_word         (deskew_word),
@@ -357,9 +353,7 @@ module lle_top #(
     .rx_fec_error_event      (rx_fec_error_event),
     .rx_sequence_error_event (rx_sequence_error_event),
     .rx_duplicate_event      (rx_duplicate_event),
-    .rx_bad_event            (rx_bad_event),
-    .pairing_pass            (pairing_pass),
-    .pairing_fail            (pairing_fail)
+    .rx_bad_event            (rx_bad_event)
   );
 
   // CAPTURE LINK
