@@ -53,9 +53,9 @@
       "+test=rx_full_rate",
       "+test=nak_replay",
       "+test=credits",
-      "+test=skew_fast,align_pause,hold_timeout,all_lanes_reset_sweep,two_late_lanes_sweep,spread_lanes_order_sweep,all_lanes_order_sweep",
+      "+test=skew_fast,align_pause,hold_timeout,all_lanes_reset_sweep,two_late_lanes_sweep,spread_lanes_order_sweep,all_lanes_order_sweep,identical_idle_lanes_sweep",
       "+test=skew_slow,realign_recovery,long_lane_reset_sweep",
-      "+test=reset_alone,lane_reset_skew,core_reset_sweep,core_order_sweep",
+      "+test=reset_alone,lane_reset_skew,core_reset_sweep,core_order_sweep,identical_idle_core_sweep",
       "+test=reset_all",
       "+test=capture_stall",
       "+test=faults,replay_timer_repeat",

@@ -390,8 +390,9 @@ module lle_tb;
   int tlp_vc [$];
 
   // DEVICE TRANSMITTER
-  // The run of reset_alone, lane_reset_skew, core_reset_sweep and core_order_sweep sends about 13,600 device flits.
-  localparam int DEV_MAX = 16384;
+  // The run of reset_alone, lane_reset_skew, core_reset_sweep, core_order_sweep and identical_idle_core_sweep
+  // sends about 17,600 device flits.
+  localparam int DEV_MAX = 20480;
   localparam int REQ_NEW = 0;
   localparam int REQ_IDLE = 1;
   localparam int REQ_RESEND = 2;
@@ -450,6 +451,7 @@ module lle_tb;
   bit dev_pause = 1'b0;
   bit dev_seq_enable = 1'b1;
   bit dev_idle_enable = 1'b1;
+  bit dev_idle_blank = 1'b0;
   bit dev_filler_align = 1'b0;
   int dev_ack_mode = ACK_NOW;
   bit dev_frozen_valid = 1'b0;
@@ -553,7 +555,7 @@ module lle_tb;
         base = dev_store[number % 256];
       end
       default: begin
-        base = random_payload();
+        base = dev_idle_blank ? '0 : random_payload();
         base[DLP_BIT] = 1'b1;
       end
     endcase
@@ -601,7 +603,15 @@ module lle_tb;
       return 1'b1;
     end
     if (dev_idle_enable) begin
-      dev_start(request_of(REQ_IDLE));
+      request = request_of(REQ_IDLE);
+
+      // identical idle flits carry no valid ACK, NAK or credit field
+      if (dev_idle_blank) begin
+        request.ack_set = 1'b1;
+        request.nak_set = 1'b1;
+        request.credit_set = 1'b1;
+      end
+      dev_start(request);
       return 1'b1;
     end
     return 1'b0;
@@ -1368,6 +1378,122 @@ module lle_tb;
     end
   endfunction
 
+  // IDENTICAL IDLE FLITS
+  // While the device sends one idle flit over and over, the scoreboard cannot tell which of them was
+  // captured. The identical idle sweeps then judge every captured flit here instead: the idle flit by
+  // content and status, and the device's sequenced run in order. A fault is recorded for the reset in
+  // progress, so that the sweep goes on and counts the resets that went wrong.
+  bit idle_check = 1'b0;
+  flit_t idle_flit = '0;
+  int idle_flit_number = -1;
+  longint idle_rise_cycle = 0;
+  longint idle_recovery = -1;
+  int sequenced_first = -1;
+  int sequenced_next = -1;
+  int sequenced_end = -1;
+  int sequenced_good = 0;
+  int captured_since_run = 0;
+  bit reset_wrong = 1'b0;
+  int reset_faults = 0;
+  string reset_first_fault = "";
+
+  function automatic void idle_fault(input string message);
+    reset_faults++;
+    if (!reset_wrong)
+      reset_first_fault = {message, sb_context};
+    reset_wrong = 1'b1;
+  endfunction
+
+  // lane words of a captured flit that differ from a device flit
+  function automatic string lanes_differing(input flit_t flit, input flit_t sent);
+    string lanes;
+    lanes = "";
+    for (int k = 0; k < 32; k++)
+      if (flit[64*k +: 64] != sent[64*k +: 64])
+        lanes = {lanes, $sformatf(" w%0dl%0d", k / 4, k % 4)};
+    return lanes;
+  endfunction
+
+  function automatic void idle_take(input flit_t flit, input int count, input logic [7:0] status, input longint word0_cycle);
+    bit run_started;
+    bit run_open;
+    bit run_due;
+    int found;
+    logic [7:0] expected;
+    flit_t due;
+    string due_name;
+    sb_captured++;
+    run_started = sequenced_first >= 0 && sequenced_next > sequenced_first;
+    run_open = run_started && sequenced_next < sequenced_end;
+    run_due = sequenced_first >= 0 && sequenced_next < sequenced_end && sequenced_next < dev_count;
+    due = run_due ? dev_flit[sequenced_next] : idle_flit;
+    due_name = run_due ? $sformatf("device flit %0d", sequenced_next) : string'("the idle flit");
+    if (run_started)
+      captured_since_run++;
+
+    // cut or marked bad
+    if (count < 8 || status[4]) begin
+      m_rx_flits++;
+      m_bad++;
+      model_nak(now_ps() - 10000);
+      if (!status[4] || (status & 8'hAC) != 8'h00)
+        idle_fault($sformatf("flit of %0d words with cap_status %h", count, status));
+      if (run_started)
+        idle_fault($sformatf("flit of %0d words marked bad (cap_status %h) after the first flit of the sequenced run", count, status));
+      idle_recovery = -1;
+      return;
+    end
+
+    // CRC or FEC error, though the device sends only good flits
+    if (status[1:0] != 2'b00) begin
+      m_rx_flits++;
+      m_crc += status[0];
+      m_fec += status[1];
+      model_nak(now_ps() - 10000);
+      idle_fault($sformatf("flit with cap_status %h, a CRC or FEC error; lane words differing from %s:%s", status, due_name,
+                           lanes_differing(flit, due)));
+      return;
+    end
+
+    // the idle flit
+    if (flit == idle_flit) begin
+      expected = model_receive(idle_flit_number);
+      if (status != expected)
+        idle_fault($sformatf("idle flit captured with cap_status %h, expected %h", status, expected));
+      if (run_open)
+        idle_fault($sformatf("idle flit captured where device flit %0d of the sequenced run was due", sequenced_next));
+      if (idle_recovery < 0 && !run_started && word0_cycle > idle_rise_cycle)
+        idle_recovery = word0_cycle - idle_rise_cycle;
+      return;
+    end
+
+    // a flit of the sequenced run
+    found = -1;
+    if (sequenced_first >= 0)
+      for (int f = sequenced_first; f < sequenced_end && f < dev_count && found < 0; f++)
+        if (flit == dev_flit[f])
+          found = f;
+    if (found < 0) begin
+      m_rx_flits++;
+      idle_fault($sformatf("captured flit (cap_status %h) is neither the idle flit nor a flit of the sequenced run; lane words differing from %s:%s",
+                           status, due_name, lanes_differing(flit, due)));
+      return;
+    end
+    if (found != sequenced_next)
+      idle_fault($sformatf("device flit %0d of the sequenced run captured where flit %0d was due", found, sequenced_next));
+    expected = model_receive(found);
+    if (status != 8'h80 || expected != 8'h80)
+      idle_fault($sformatf("device flit %0d (seq %0d) captured with cap_status %h, expected 80 (the model gives %h)", found,
+                           int'(dlp_of(dev_flit[found]) >> 1) & 255, status, expected));
+    else if (found == sequenced_next)
+      sequenced_good++;
+    if (idle_recovery < 0 && !run_started)
+      idle_recovery = word0_cycle - idle_rise_cycle;
+    if (!run_started)
+      captured_since_run++;
+    sequenced_next = found + 1;
+  endfunction
+
   // CAPTURE LINK
   logic [255:0] cap_words [8];
   int cap_word_index = 0;
@@ -1424,7 +1550,10 @@ module lle_tb;
           flit = '0;
           for (int w = 0; w <= cap_word_index; w++)
             flit[256*w +: 256] = cap_words[w];
-          sb_take(flit, cap_word_index + 1, cap_status);
+          if (idle_check)
+            idle_take(flit, cap_word_index + 1, cap_status, cap_word0_cycle);
+          else
+            sb_take(flit, cap_word_index + 1, cap_status);
           cap_flit_cycle.push_back(cycle);
           cap_flit_first_cycle.push_back(cap_word0_cycle);
           cap_flit_device.push_back(cap_status[4] ? -1 : sb_next - 1);
@@ -3938,6 +4067,7 @@ module lle_tb;
     dev_filler_align = 1'b0;
     dev_seq_enable = 1'b1;
     dev_idle_enable = 1'b1;
+    dev_idle_blank = 1'b0;
     dev_ack_mode = ACK_NOW;
     dev_frozen_valid = 1'b0;
     dev_return_credits = 1'b0;
@@ -4837,6 +4967,135 @@ module lle_tb;
     check_receive_counters(SWEEP_RESETS, 3 * SWEEP_RESETS, 0);
   endtask
 
+  // TEST: RESETS AMONG IDENTICAL IDLE FLITS
+  // Lane 2 is 16 ns late, the device sends one alignment word after every fourth flit, and between
+  // them only one idle flit over and over (no ACK, NAK or credit field, a TLP area of zeros). A search
+  // without known leads can pair lane 2 one interval behind the other lanes. Lane 2 then reads the idle
+  // flit sent four flits earlier, so the first whole flit after the match passes its check under the
+  // wrong pairing. From 850 core cycles after the rise of the reset input, the recovery time that the
+  // specification gives, the device sends a run of sequenced flits with random TLP areas, and each of
+  // them must be captured as sent, in order and accepted. A core reset restarts the device's sequence
+  // numbers. After a lost run the device goes on from the block's expected number, as it would after
+  // the NAK that the block cannot send with CONTROL at 0.
+  localparam int IDLE_SWEEP_RESETS = 33;
+  localparam int IDLE_RUN_FLITS = 12;
+
+  task automatic identical_idle_sweep(input int kind);
+    longint phase;
+    longint worst;
+    int wrong;
+    int good;
+    int length;
+    string what;
+    string first_wrong;
+    realign_lanes(LANE_2_LATE[0], LANE_2_LATE[1], LANE_2_LATE[2], LANE_2_LATE[3]);
+    dev_align_every = 4;
+    dev_align_burst = 1;
+    wait_captured(8, 2000.0, "traffic with lane 2 16 ns late");
+
+    // identical idle flits only
+    dev_window = DEV_MAX;
+    dev_seq_stop = dev_new_count;
+    dev_idle_blank = 1'b1;
+    idle_flit_number = dev_count + 1;
+    wait_device_flit_captured(idle_flit_number, 2000.0);
+    idle_flit = dev_flit[idle_flit_number];
+    sequenced_first = -1;
+    idle_check = 1'b1;
+
+    worst = 0;
+    wrong = 0;
+    good = 0;
+    first_wrong = "";
+    for (int i = 0; i < IDLE_SWEEP_RESETS; i++) begin
+      phase = (i * 33 * 1000) / IDLE_SWEEP_RESETS;
+      wait_until_ps(align_phase_time(phase));
+
+      // reset
+      reset_wrong = 1'b0;
+      reset_faults = 0;
+      reset_first_fault = "";
+      idle_recovery = -1;
+      idle_rise_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      sequenced_first = -1;
+      sequenced_next = -1;
+      sequenced_end = -1;
+      sequenced_good = 0;
+      captured_since_run = 0;
+      if (kind == RESET_CORE) begin
+        length = 32 + i % 4;
+        what = $sformatf("core reset %0d of %0d, %0d cycles, falling %0d ps after an alignment word on lane 0",
+                         i + 1, IDLE_SWEEP_RESETS, length, phase);
+        dev_restart();
+        dev_seq_stop = dev_new_count;
+        core_reset_in_traffic(length);
+      end else begin
+        what = $sformatf("reset %0d of %0d of all lanes, falling %0d ps after an alignment word on lane 0",
+                         i + 1, IDLE_SWEEP_RESETS, phase);
+        all_lanes_reset_minimum();
+      end
+      idle_rise_cycle = cycle;
+      sb_context = $sformatf(", after %s", what);
+
+      // sequenced run
+      while (cycle < idle_rise_cycle + SEARCH_RECOVERY_LIMIT_CYCLES)
+        @(posedge core_clk);
+      dev_new_count = m_expected;
+      dev_oldest = dev_new_count;
+      dev_seq_stop = dev_new_count + IDLE_RUN_FLITS;
+      sequenced_first = dev_count;
+      sequenced_next = dev_count;
+      sequenced_end = dev_count + IDLE_RUN_FLITS;
+      while (sequenced_next < sequenced_end && (dev_count <= sequenced_end || now_ps() < dev_t7_last[sequenced_end - 1] + 150000))
+        @(posedge core_clk);
+      if (sequenced_next < sequenced_end)
+        idle_fault($sformatf("%0d of %0d flits of the sequenced run captured", sequenced_next - sequenced_first, IDLE_RUN_FLITS));
+      if (idle_recovery > SEARCH_RECOVERY_LIMIT_CYCLES)
+        idle_fault($sformatf("recovery of %0d core cycles", idle_recovery));
+      if (idle_recovery > worst)
+        worst = idle_recovery;
+      good += sequenced_good;
+      if (reset_wrong) begin
+        wrong++;
+        if (wrong == 1)
+          first_wrong = reset_first_fault;
+        note($sformatf("went wrong: %0d of %0d sequenced flits good, %0d faults, the first: %s", sequenced_good, IDLE_RUN_FLITS,
+                       reset_faults, reset_first_fault));
+      end
+    end
+    note($sformatf("%0d resets among identical idle flits with lane 2 16 ns late: %0d went wrong, %0d of %0d sequenced flits good, worst recovery %0d core cycles, limit %0d",
+                   IDLE_SWEEP_RESETS, wrong, good, IDLE_SWEEP_RESETS * IDLE_RUN_FLITS, worst, SEARCH_RECOVERY_LIMIT_CYCLES));
+    sb_context = "";
+    dev_align_every = 0;
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d resets among identical idle flits went wrong, the first: %s", wrong, IDLE_SWEEP_RESETS, first_wrong));
+
+    // every flit from the last run on
+    reset_wrong = 1'b0;
+    sb_open(1'b0, 0);
+    quiesce();
+    if (reset_wrong)
+      fail(reset_first_fault);
+    if (captured_since_run != dev_count - sequenced_first)
+      fail($sformatf("%0d of the %0d device flits from the last sequenced run on were captured", captured_since_run, dev_count - sequenced_first));
+    idle_check = 1'b0;
+    sb_next = dev_count;
+  endtask
+
+  task automatic test_identical_idle_core_sweep();
+    case_start();
+    dev_auto = 1'b1;
+    identical_idle_sweep(RESET_CORE);
+    check_receive_counters(0, 2, 0);
+  endtask
+
+  task automatic test_identical_idle_lanes_sweep();
+    case_start();
+    dev_auto = 1'b1;
+    identical_idle_sweep(RESET_ALL_LANES);
+    check_receive_counters(IDLE_SWEEP_RESETS, 3 * IDLE_SWEEP_RESETS, 0);
+  endtask
+
   // TEST: RING ACCESS
   task automatic ring_status(input int command, input logic [15:0] address, input logic [31:0] data,
                              input int status_expected, input logic [31:0] data_expected, input string what);
@@ -5345,6 +5604,24 @@ module lle_tb;
 
   initial forever begin
     wait (test_start);
+    if (test_name == "identical_idle_core_sweep") begin
+      test_identical_idle_core_sweep();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "identical_idle_lanes_sweep") begin
+      test_identical_idle_lanes_sweep();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
     if (test_name == "replay_timer_repeat") begin
       test_replay_timer_repeat();
       test_done = 1'b1;
@@ -5371,7 +5648,7 @@ module lle_tb;
             fail($sformatf("test %s can only start a run", test_list[i]));
         "align_pause", "hold_timeout", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered",
         "core_reset_sweep", "all_lanes_reset_sweep", "two_late_lanes_sweep", "long_lane_reset_sweep", "core_order_sweep",
-        "all_lanes_order_sweep", "spread_lanes_order_sweep": ;
+        "all_lanes_order_sweep", "spread_lanes_order_sweep", "identical_idle_core_sweep", "identical_idle_lanes_sweep": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
@@ -5380,7 +5657,7 @@ module lle_tb;
     case (name)
       "lane_reset_skew": return 200.0;
       "core_reset_sweep", "all_lanes_reset_sweep", "two_late_lanes_sweep", "core_order_sweep", "all_lanes_order_sweep",
-      "spread_lanes_order_sweep": return 100.0;
+      "spread_lanes_order_sweep", "identical_idle_core_sweep", "identical_idle_lanes_sweep": return 100.0;
       "long_lane_reset_sweep": return 150.0;
       default: return 60.0;
     endcase
