@@ -64,10 +64,12 @@ module lle_deskew (
   logic [3:0] skipping;
   logic [4:0] hold_age [4];
   logic [5:0] age [4];
-  logic [5:0] head_age [4];
   logic [4:0] lead [4];
   logic [5:0] youngest_age;
   logic [3:0] out_of_step;
+  logic [3:0] step_held [4];
+  logic [3:0] step_free [4];
+  logic [3:0] out_of_step_held;
   logic [3:0] step_fault;
   logic       in_step;
   logic [3:0] step_enable [4];
@@ -148,8 +150,7 @@ module lle_deskew (
   // dropped a word and caught up reaches its next alignment word late, but with its true age.
   // A lane that is not holding gives its head word's age by its backlog alone.
   for (genvar lane = 0; lane < 4; lane++) begin : g_age
-    assign age[lane]      = held[lane] ? {1'b0, hold_age[lane]} : backlog[6*lane +: 6];
-    assign head_age[lane] = holding[lane] ? age[lane] : backlog[6*lane +: 6];
+    assign age[lane] = held[lane] ? {1'b0, hold_age[lane]} : backlog[6*lane +: 6];
 
     always_ff @(posedge clock) begin
       if (!reset_n || !holding[lane] || found || expired[lane]) begin
@@ -198,14 +199,19 @@ module lle_deskew (
     assign late_alone[lane] = slip && holding[lane] && (|(earlier[lane] & ~holding)) && age[lane] >= LATE_GRACE;
   end
 
+  // The other lane's head age is its age while it holds and its backlog otherwise. Both compares
+  // are made, and the hold flags, which come late in the cycle from the buffer macros' outputs,
+  // choose between them at the end.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      out_of_step[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if (step_enable[lane][other] && 7'(age[lane]) + 7'(lead[other]) > 7'(head_age[other]) + 7'(lead[lane]) + HOLD_MARGIN) begin
-          out_of_step[lane] = 1'b1;
-        end
+        step_held[lane][other] = step_enable[lane][other]
+                              && 7'(age[lane]) + 7'(lead[other]) > 7'(age[other]) + 7'(lead[lane]) + HOLD_MARGIN;
+        step_free[lane][other] = step_enable[lane][other]
+                              && 7'(age[lane]) + 7'(lead[other]) > 7'(backlog[6*other +: 6]) + 7'(lead[lane]) + HOLD_MARGIN;
       end
+      out_of_step[lane]      = |((holding & step_held[lane]) | (~holding & step_free[lane]));
+      out_of_step_held[lane] = |step_held[lane];
     end
   end
 
@@ -218,7 +224,7 @@ module lle_deskew (
       in_step    <= 1'b0;
     end else begin
       step_fault <= out_of_step | late_alone;
-      in_step    <= (&holding) && !(|out_of_step);
+      in_step    <= (&holding) && !(|out_of_step_held);
     end
   end
 
