@@ -58,9 +58,9 @@
       "+test=reset_alone,lane_reset_skew,core_reset_sweep,core_order_sweep,identical_idle_core_sweep",
       "+test=reset_all",
       "+test=capture_stall",
-      "+test=faults,replay_timer_repeat",
+      "+test=faults,replay_timer_repeat,pairing_order_within_side",
       "+test=ring_access",
-      "+test=errors,replay_timeout_lowered"
+      "+test=errors,replay_timeout_lowered,narrow_match_error"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1506,6 +1506,7 @@ module lle_tb;
   longint cap_flit_first_cycle [$];
   longint cap_word0_cycle = 0;
   int cap_flit_device [$];
+  logic [7:0] cap_flit_status [$];
   bit cap_ready_level = 1'b1;
   int cap_ready_low_left = 0;
   int cap_stall_after_word = -1;
@@ -1557,6 +1558,7 @@ module lle_tb;
           cap_flit_cycle.push_back(cycle);
           cap_flit_first_cycle.push_back(cap_word0_cycle);
           cap_flit_device.push_back(cap_status[4] ? -1 : sb_next - 1);
+          cap_flit_status.push_back(cap_status);
           cap_word_index = 0;
         end else begin
           cap_word_index++;
@@ -4245,6 +4247,161 @@ module lle_tb;
     quiesce();
   endtask
 
+  // TEST: A FAILED FLIT AFTER A MATCH OF SMALL LEADS
+  // With every lead of a match 12 core cycles or less the leads are known at once, so no pairing check
+  // runs. The first flit after such a match fails its CRC after a reset of all four lanes, and its FEC
+  // after a core reset, with the lanes up to 9 ns apart. Each is a CRC or FEC error, counted as one and
+  // not in RX_BAD, and schedules a NAK, which stays pending with CONTROL at 0.
+  localparam longint NARROW_SPREAD [4] = '{2000, 9000, 0, 6000};
+
+  task automatic narrow_match_error(input int corrupt, input string what);
+    dev_request_t request;
+    logic [7:0] expected;
+    logic [31:0] status;
+    logic [31:0] crc_before;
+    logic [31:0] fec_before;
+    logic [31:0] bad_before;
+    logic [31:0] crc_after;
+    logic [31:0] fec_after;
+    logic [31:0] bad_after;
+    int first;
+    int f;
+    string check;
+    check = (corrupt == CORRUPT_BURST) ? "CRC" : "FEC";
+    ring_read(REG_STATUS, status);
+    if (status[8])
+      fail($sformatf("STATUS %h after the %s: a NAK is pending before any flit arrived", status, what));
+    ring_read(CNT_RX_CRC_ERRORS, crc_before);
+    ring_read(CNT_RX_FEC_ERRORS, fec_before);
+    ring_read(CNT_RX_BAD, bad_before);
+
+    // two alignment words, then one idle flit that fails
+    sb_open(1'b0, 1);
+    first = cap_flit_status.size();
+    dev_burst_mask = '0;
+    dev_burst_mask[DLP_BIT +: 64] = {1'b1, 62'(random64()), 1'b1};
+    request = request_of(REQ_IDLE);
+    request.corrupt = corrupt;
+    f = dev_count + manual_queue.size();
+    device_align(2);
+    manual_queue.push_back(request);
+    wait_captured(1, 1000.0, $sformatf("the first flit after the %s", what));
+    expected = {6'd0, !dev_fec_ok[f], !dev_crc_ok[f]};
+    if (expected != ((corrupt == CORRUPT_BURST) ? 8'h01 : 8'h02))
+      fail($sformatf("bench: device flit %0d gives CRC good %0d and FEC good %0d", f, dev_crc_ok[f], dev_fec_ok[f]));
+    if (cap_flit_status[first] != expected)
+      fail($sformatf("the first flit after a match with every lead 12 cycles or less, after the %s, fails its %s and is captured with cap_status %h, expected %h",
+                     what, check, cap_flit_status[first], expected));
+
+    // counts and NAK
+    wait_core(20);
+    ring_read(CNT_RX_CRC_ERRORS, crc_after);
+    ring_read(CNT_RX_FEC_ERRORS, fec_after);
+    ring_read(CNT_RX_BAD, bad_after);
+    ring_read(REG_STATUS, status);
+    if (crc_after - crc_before != 32'(expected[0]) || fec_after - fec_before != 32'(expected[1]) || bad_after != bad_before)
+      fail($sformatf("%s error in the first flit after the %s: RX_CRC_ERRORS %0d to %0d, RX_FEC_ERRORS %0d to %0d, RX_BAD %0d to %0d",
+                     check, what, crc_before, crc_after, fec_before, fec_after, bad_before, bad_after));
+    if (!status[8])
+      fail($sformatf("STATUS %h: no NAK pending after a %s error in the first flit after the %s", status, check, what));
+    note($sformatf("%s error in the first flit after the %s: cap_status %h, counted, NAK pending", check, what, cap_flit_status[first]));
+  endtask
+
+  task automatic test_narrow_match_error();
+    case_start();
+
+    // all four lanes reset, with new skews
+    rx_rst_n = 4'b0000;
+    repeat (20) @(posedge rx_clk[0]);
+    lane_skew = NARROW_SPREAD;
+    wait_core(20);
+    rx_rst_n = 4'b1111;
+    wait_core(40);
+    narrow_match_error(CORRUPT_BURST, "reset of all four lanes");
+
+    // core reset
+    core_reset_in_traffic(32);
+    wait_core(24);
+    wait_ring(8);
+    narrow_match_error(CORRUPT_FEC, "core reset");
+    quiesce();
+    check_receive_counters(0, 0, 0);
+  endtask
+
+  // TEST: LANE ORDER WITHIN A SIDE AFTER A FAILED PAIRING CHECK
+  // Lane 2 is earliest, lane 0 is 2 ns after it, and lanes 1 and 3 are 16 ns late. After a reset of all
+  // four lanes, lanes 0 and 2 leave reset one slot after an alignment word. The late lanes hold it until
+  // the early lanes' next one arrives 33 slots later, and the lanes match one interval apart. The
+  // pairing check fails, and its sums put lanes 1 and 3 last and lane 0, 2 words behind lane 2, after
+  // lane 2. Once the drain that follows is over, lane 2 is reset across the next alignment word, so it
+  // holds none while lane 0 holds its copy. Lane 0 must drop its word, and the lanes pair on the next
+  // alignment word, so the first flit after that word is the first good flit on the capture link.
+  // Lane 0 is only 2 ns behind lane 2 because the late lanes' hold lasts until lane 0's next alignment
+  // word, about 22 of the 24 cycles allowed.
+  localparam longint EARLY_PAIR_LATE_PAIR [4] = '{2000, 16000, 0, 16000};
+  localparam int ORDER_DRAIN_SLOTS = 600;
+
+  task automatic test_pairing_order_within_side();
+    longint slot;
+    longint release_time [4];
+    case_start();
+    dev_auto = 1'b1;
+    sb_open(1'b1, 0);
+    sb_bad_free = 1'b1;
+    sb_arm_slot = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // lanes 0 and 2 miss an alignment word
+    rx_rst_n = 4'b0000;
+    repeat (20) @(posedge rx_clk[0]);
+    lane_skew = EARLY_PAIR_LATE_PAIR;
+    wait_core(20);
+    slot = release_slot(4'b1111);
+    dev_align_at = slot;
+    dev_since_align = 0;
+    dev_align_every = 4;
+    dev_align_burst = 1;
+    for (int n = 0; n < 4; n++)
+      release_time[n] = lane_edge_time(n, (n == 1 || n == 3) ? slot - 3 : slot - 2) + longint'(rx_period / 3.0);
+    fork
+      begin wait_until_ps(release_time[0]); rx_rst_n[0] = 1'b1; end
+      begin wait_until_ps(release_time[1]); rx_rst_n[1] = 1'b1; end
+      begin wait_until_ps(release_time[2]); rx_rst_n[2] = 1'b1; end
+      begin wait_until_ps(release_time[3]); rx_rst_n[3] = 1'b1; end
+    join
+
+    // no alignment word while the lanes drain after the failed check
+    wait (align_slot_last > slot);
+    dev_align_every = 0;
+    if (align_slot_last != slot + 33)
+      fail($sformatf("bench: the second alignment word went out in slot %0d, 33 slots after %0d planned", align_slot_last, slot));
+    wait (slot_made >= align_slot_last + ORDER_DRAIN_SLOTS);
+
+    // lane 2 misses the next alignment word
+    rx_rst_n[2] = 1'b0;
+    dev_pause = 1'b1;
+    fork
+      wait_lane_edges(2, 18);
+      wait_core(16);
+    join
+    wait_device_between_flits();
+    slot = release_slot(4'b0100);
+    dev_align_at = slot;
+    dev_since_align = 0;
+    dev_align_every = 4;
+    sb_arm_slot = slot;
+    wait_until_ps(lane_edge_time(2, slot - 2) + longint'(rx_period / 3.0));
+    rx_rst_n[2] = 1'b1;
+    note($sformatf("lane 2 missed the alignment word of slot %0d; the lanes must pair on the one of slot %0d", slot, slot + 33));
+    wait_captured(8, 3000.0, "flits after lane 2 missed an alignment word, with the lane order from a failed pairing check");
+    if (sb_window)
+      fail("no good flit after lane 2 missed an alignment word, with the lane order from a failed pairing check");
+    dev_align_every = 0;
+    sb_bad_free = 1'b0;
+    sb_arm_slot = -1;
+    quiesce();
+    check_receive_counters(1, 1, 0);
+  endtask
+
   // TEST: LANE RESETS AT 12 AND 16 NS OF SKEW
   // The scoreboard window closes at the first device flit captured after the reset, which is the first
   // flit of the new alignment. Recovery runs from the rise of the reset input to that flit's word 0 on
@@ -5638,6 +5795,24 @@ module lle_tb;
     wait (!test_start);
   end
 
+  initial forever begin
+    wait (test_start);
+    if (test_name == "narrow_match_error") begin
+      test_narrow_match_error();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
+  initial forever begin
+    wait (test_start);
+    if (test_name == "pairing_order_within_side") begin
+      test_pairing_order_within_side();
+      test_done = 1'b1;
+    end
+    wait (!test_start);
+  end
+
   // The first case of a run starts from power-up. Only a case that begins with case_start can follow it.
   function automatic void check_test_names();
     foreach (test_list[i])
@@ -5648,7 +5823,8 @@ module lle_tb;
             fail($sformatf("test %s can only start a run", test_list[i]));
         "align_pause", "hold_timeout", "lane_reset_skew", "realign_recovery", "replay_timer_repeat", "replay_timeout_lowered",
         "core_reset_sweep", "all_lanes_reset_sweep", "two_late_lanes_sweep", "long_lane_reset_sweep", "core_order_sweep",
-        "all_lanes_order_sweep", "spread_lanes_order_sweep", "identical_idle_core_sweep", "identical_idle_lanes_sweep": ;
+        "all_lanes_order_sweep", "spread_lanes_order_sweep", "identical_idle_core_sweep", "identical_idle_lanes_sweep",
+        "narrow_match_error", "pairing_order_within_side": ;
         default: fail($sformatf("no test named %s", test_list[i]));
       endcase
   endfunction
