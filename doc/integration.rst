@@ -539,7 +539,9 @@ The resets need no order among themselves. Applied together they leave the block
 sequence numbers at 0, realigning on the device's next alignment words. After a core reset or a
 reset of all four lanes in mid-traffic, the block delivers good flits again within about 850 core
 cycles of the reset input's rise, with an alignment word every four flits and up to 16 ns of skew
-(interface specification, Realignment). A lane reset alone flushes all four lanes. A ring reset
+(interface specification, Realignment), whatever flits the device sends. The check of a new lane
+pairing relies on ``core_clk`` at its 941 ps period, so that the reads gain a whole slot on the
+lanes every 17 cycles. A lane reset alone flushes all four lanes. A ring reset
 alone leaves the core running. During a core reset and for at least 16 core cycles after it, the
 ring station answers requests with status 2.
 

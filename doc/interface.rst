@@ -312,32 +312,47 @@ never closer than twice the largest skew, and with the leads known the lanes can
 alignment interval apart. Without them, a search that begins in the middle of the device's traffic
 can find a late lane's copy of an alignment word whose early copies went by, and the early lanes'
 next alignment word then arrives as close in time as the right partner (17 ns against 16 ns at the
-largest skew). A pairing one interval apart has a lead of 17 ns or more, and every flit it reads
-fails its check. So a match made without known leads is checked:
+largest skew). The flits do not always tell the two pairings apart either: a device that repeats a
+flit at the alignment interval, as with identical idle flits, gives the same words under both. So a
+match made without known leads is checked by the timing of the lanes:
 
-- When every lead of the match is 12 core cycles or less, the leads are known at once.
-- Otherwise the first whole flit after the match checks the pairing. If it passes its CRC and FEC
-  checks, the leads are known.
-- If it fails, it goes to capture marked bad (status bit 4, with bits 0 and 1 clear) and is counted
-  in ``RX_BAD``, not as a CRC or FEC error. The block flushes, which ``REALIGNMENTS`` counts, and
-  searches again from the first step, with the order of the lanes taken from the leads.
+- When every lead of the match is 12 core cycles or less, the leads are known at once. A pairing
+  one interval apart has a lead of 18 cycles or more.
+- Otherwise the block measures the pairing once the lanes read in lockstep. Over the first 16 core
+  cycles in lockstep it sums each lane's words in hand, the words that have arrived and were not
+  yet read. Two lanes' words in hand differ by how many slots earlier one lane's copies arrive than
+  the other's, up to 16 for a right pairing and 17 or more for a pairing one interval apart. If no
+  two sums differ by more than 264, the leads are known.
+- If two sums differ by more than 264, the block flushes, which ``REALIGNMENTS`` counts, and
+  searches again from the first step, with the order of the lanes taken from the sums.
+- While the check runs, a flit that fails goes to capture marked bad (status bit 4, with bits 0
+  and 1 clear) and is counted in ``RX_BAD``, not as a CRC or FEC error. A flit that passes goes on
+  as usual.
 - A hold that times out without known leads gives the order of the lanes too, and the search
   starts again from the first step. By then every copy of the word has arrived, so each lane holds
   that word, holds the next one, or holds none because its copy went by.
 
-The order says which lanes' copies arrive before which. The lanes whose leads lie within 17 cycles
-(16 ns) of the largest held the older word and come after all others. On each side the leads order
-the lanes, apart from lanes within one cycle of each other, and a lane that held no word comes after
-those that held the next one. With the order known, a lane drops an alignment word that arrived 3
-or more cycles ago while some lane that comes before it holds none, and the lanes pair on the next
-word. The match that follows is checked as above. A hold that times out with the order known shows
-that the lanes that held none came first. That is added to the order, and the search starts again
-from the first step. If the first flit after a match made with the order fails as well, the order
-is forgotten and the search goes on as after a core reset.
+One reading of the words in hand is off by up to a word. The core clock gains a whole slot on the
+lane clocks every 17 cycles, so the 16 readings fall across the slot, and each sum comes within
+about a word of 16 times the true difference. A pause of the device lowers the difference of a right
+pairing and raises that of a wrong one, so it cannot turn one into the other.
 
-A device flit that fails its check as the first flit after such a match is taken for a wrong
-pairing as well. The block then realigns with an order that may be wrong, and if it is, the holds
-fail until the eighth failed hold forgets it.
+The order says which lanes' copies arrive before which:
+
+- After a check, the lanes whose sums lie more than 264 above another lane's were paired one
+  interval early, and they come after all others. On each side the sums order the lanes whose sums
+  differ by more than 16 (one word).
+- After a time-out, the lanes whose leads lie within 17 cycles (16 ns) of the largest held the
+  older word and come after all others. On each side the leads order the lanes, apart from lanes
+  within one cycle of each other, and a lane that held no word comes after those that held the
+  next one. The leads of one hold are off by up to a cycle, so at close to 16 ns of skew this
+  order can be wrong. That costs time only, since the match that follows is checked as above.
+
+With the order known, a lane drops an alignment word that arrived 3 or more cycles ago while some
+lane that comes before it holds none, and the lanes pair on the next word. The match that follows
+is checked as above, and a check that fails replaces the order. A hold that times out with the
+order known shows that the lanes that held none came first. That is added to the order, and the
+search starts again from the first step.
 
 Recovery runs from the rise of the reset input to word 0 of the first good flit on ``cap_data``,
 with an alignment word every four flits and up to 16 ns of skew:
@@ -413,7 +428,7 @@ other words).
    * - 3
      - duplicate
    * - 4
-     - bad (flush, misalignment, failed pairing check or parity)
+     - bad (flush, misalignment, a failure during a pairing check, or parity)
    * - 5
      - idle flit
    * - 6
@@ -828,7 +843,7 @@ idle flit is zero.
      - duplicates
    * - ``0x36``
      - ``RX_BAD``
-     - flits marked bad by a flush, a misalignment, a failed pairing check or a parity error
+     - flits marked bad by a flush, a misalignment, a failure during a pairing check or a parity error
    * - ``0x37``
      - ``CAP_DROPS``
      - flits dropped at the capture FIFO

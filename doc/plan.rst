@@ -280,20 +280,30 @@ it held, so it reaches its next alignment word late. Its age is therefore taken 
 the words behind its head, and not from the cycle the word reached the head.
 
 The leads are unknown after a core reset and after a reset of all four lanes, and a search then
-often begins in the middle of the device's traffic. Timing cannot separate the two pairings at the
-largest skew, but the flits can: lanes locked one interval apart fail every flit check. A wrong
-pairing also leaves a mark in its leads, 17 ns or more between the lanes that held the older word
-and the rest, where a right one has at most 16 ns. So a match without leads is kept at once only
-when all its leads are 12 cycles or less, and otherwise only when its first whole flit passes.
+often begins in the middle of the device's traffic. The two pairings differ by 1 ns at the largest
+skew, less than the leads of one match resolve. The flits cannot separate them in general either,
+since a device that repeats a flit at the alignment interval, as identical idle flits do, gives the
+same words under both pairings. A match without leads is therefore kept at once only when all its
+leads are 12 cycles or less, where a pairing one interval apart has 18 or more.
 
-A failed flit, or a hold that times out, gives the order of the lanes: which lanes' copies come
-before which. In the next search a lane gives up a word that a lane before it does not hold within
-3 cycles, since that lane's copy went by. It gives up early because each cycle a lane holds adds a
-word to its backlog and a cycle to the other lanes' wait for its next word, and with 17 cycles of
-skew their 24-cycle limit leaves 7. The order is worked out from the lead registers in two
-register stages, which keeps it off the critical paths of the deskew. Nothing needs it sooner: a
-pairing check ends at least 10 cycles after its match, and the order after a time-out is loaded
-three cycles later, while the drain runs.
+Any other match is measured in lockstep. Each lane reads one word per read, so the words a lane has
+in hand, its backlog and head, exceed another lane's by the slots between their copies of a word:
+16 or fewer for a right pairing, 17 or more one interval apart. A single reading has an error of a
+word. The 941 ps core clock gains a slot on the lanes every 17 cycles, so over 16 cycles the
+readings fall across the slot, and their sum resolves the difference to a fraction of a word. Each
+lane's sum takes a 10-bit adder, and the compares sit in two register stages after it. The match
+is kept when no two sums differ by more than 264 (16.5 words), and otherwise the lanes realign.
+
+A wide sum, or a hold that times out, gives the order of the lanes: which lanes' copies come before
+which. After a wide sum the lanes more than 16.5 words above another were paired an interval early
+and come last. After a time-out the order rests on the leads of that hold and can be wrong at
+close to 16 ns, which costs a drain but no wrong lock, since the next match is measured too. In the
+next search a lane gives up a word that a lane before it does not hold within 3 cycles, since that
+lane's copy went by. It gives up early because each cycle a lane holds adds a word to its backlog
+and a cycle to the other lanes' wait for its next word, and with 17 cycles of skew their 24-cycle
+limit leaves 7. The order after a time-out is worked out from the lead registers in two register
+stages and loaded three cycles later, while the drain runs, which keeps it off the critical paths
+of the deskew.
 
 A time-out leaves one lane with a backlog of about 24 words, which only a drain removes, at the
 6% by which the reads outrun the writes. That is about 350 cycles, and it is why a search after a
