@@ -8,16 +8,17 @@ same edge, streams received flits to the capture block on the east edge, and is 
 the register ring on the north edge. Its ports and registers are specified in the interface
 specification, and its sizes, clocking and floorplan in the plan.
 
-These notes describe release 1.5, commit f5e03ab, which carries the deskew's check of a
-pairing made without lane leads and the lane order that it takes after a failed check or a
-time-out. Its layout comes from run ``pairing_check_pass``, ``make signoff`` from synthesis to GDS
-and the sign-off command on a clean checkout of commit f8ce256 on 8 threads. The views in
-``views/`` are those of ``pairing_check_pass``, committed in f5e03ab, and every figure below
-is from that run unless it names another. In that run ``make own-checks``, ``make scan-shift``,
-``make views`` and ``make macro-timing`` passed. Its sign-off command failed only ``rebuilt``,
-against the views of release 1.4 then committed, and passed the other 29 checks. The release run
-``release_1_5`` repeated the flow from a clean checkout of f5e03ab and ended in SIGNOFF PASS with
-the same figures.
+The RTL from commit 4c54097 on checks a new lane pairing by the lanes' fill in lockstep, and
+its function is what these notes and the interface specification describe. Its layout, run
+``fill_check`` (``make signoff`` on a clean checkout of 4c54097 on 8 threads), is not signed off:
+five register clock pins on one leaf of ``u_tx_gen``'s code clock have 72.5 ps of slew at TT
+against 60 ps. ``views/`` holds that run's views, and ``runs/release_1_6`` gives its figures.
+
+The figures below are from release 1.5, commit f5e03ab, the last layout that passed sign-off. It
+holds the RTL before the fill check. Its layout comes from run ``pairing_check_pass``, ``make
+signoff`` on a clean checkout of commit f8ce256 on 8 threads, and its views are those committed in
+f5e03ab. The release run ``release_1_5`` repeated the flow from a clean checkout of f5e03ab and
+ended in SIGNOFF PASS with the same figures.
 
 Every clock tree meets its skew and insertion limits at both corners, and the registers behind
 every group of ports lie within their limit of the clock's mean arrival (Clocks and Interface

@@ -205,3 +205,21 @@ locked uncertainty) with placement parasitics and ideal clocks unless the row sa
      - 0
      - 0 router markers; deck 0 judged
      - 24,799 (54.5%)
+   * - ``fill_trial``
+     - 4f0f746
+     - global route (5_1), stopped in detailed routing
+     - -0.9 (core_clk, ``u_deskew.in_step``)
+     - -0.9
+     - not read
+     - 0
+     - not run
+     - not read
+   * - ``fill_check``
+     - 4c54097
+     - GDS and sign-off (extracted, SS/TT/FF), after the ECO
+     - +5.5 (core_clk, func, SS)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router markers; deck 0 judged
+     - 24,702 (54.8%)
